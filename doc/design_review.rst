@@ -1,0 +1,152 @@
+.. _doc-design-review:
+
+Design review
+=============
+
+The plan was worked through concrete cases, one step at a time, for area and pin counts against the
+floorplan, timing budgets, clock and power plans and the design's own hazards. Each row gives a case
+that failed on the plan, its severity, the fix that the specification now carries and the test or
+run that covers it. Tests are named by their testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill at 0x101A (set 0) holds instructions of 2, 3 and 7 bytes, so its last instruction
+       ends at 0x1025 in the next window (set 1). A store to 0x1022 sends invalidate 0x1022, which
+       searched set 1 only. The old line stayed valid and a lookup at 0x101A delivered the old
+       immediate.
+     - high
+     - The tag word has a crossing bit, set at fill when the line runs past its window. An
+       invalidate also clears lines of the previous window with the crossing bit set, in the
+       previous set, with the tag one less across set 0.
+     - ``+test=invalidate`` with this sequence and with the window at set 0, Murphi message model
+       with a crossing line
+   * - R2
+     - A 3-byte instruction with two micro-ops followed by a 2-byte one. Lengths 3, 3, 2 gave a next
+       address 8 bytes on instead of 5, and lengths 3, 0, 2 made the count call slot 1 empty.
+     - high
+     - A length sits only in the slot of its instruction's last micro-op. The count is one more than
+       the index of the highest non-zero length, and the next address is the start plus the sum.
+     - ``+test=random`` with multi-micro-op instructions in every slot position, checked by the
+       reference model
+   * - R3
+     - Hits accepted at E0 to E2 while rename refuses the first until E7. The second hit is first on
+       the port six cycles after its acceptance, although no design can present it earlier, and the
+       latency figure failed.
+     - high
+     - The four-cycle bound is stated for every hit during whose flight ``dlv_ready`` stays high.
+       The testbench measures every such hit in every run, and checks order and payload in stall
+       runs.
+     - ``FIGURE hit_latency_cycles`` from every run, ``+test=stalls`` with the queue partly full
+       when ``dlv_ready`` returns
+   * - R4
+     - Eight data macros in four mirrored pairs take 322 um. Four tag macros, 28 um tall, cannot
+       stack two high in a 46.8 um row and need two more pairs, 61 um. The row is at least 383 um
+       against a 370 um core.
+     - high
+     - The rows hold only data macros. The tag and length macros stand in mirrored pairs in the
+       middle of the logic band.
+     - floorplan run and the CI floorplan check (macros inside the core, halos, orientation,
+       utilization)
+   * - R5
+     - With rows ordered by way, each of 540 muxed bits needs six of its twelve inputs from across
+       the band's middle, 3,240 nets, plus the 604-bit write broadcast. 3,844 nets met about 2,900
+       horizontal tracks in the 80 um band.
+     - high
+     - Each row is ordered by field, data 0 in the west half and data 1 in the east half. Only way
+       selects and control cross the middle, about 1,800 nets (61%).
+     - global route of the trial layout, with its congestion and overflow in the run records
+   * - R6
+     - Macro clock pins sit at the top of the west face, 47 to 95 um from the band's tree. Joined
+       after the tree, the wire alone gave 57 to 131 ps of slew against the 60 ps limit, and the
+       late macro clock raised the hold need of 5,600 macro inputs to 84 to 118 ps at FF.
+     - high
+     - Every macro clock pin is a sink of the register tree from the start, through a clock buffer
+       in its pin channel, balanced with the band's registers. Hold repair is budgeted.
+     - clock tree run (slew and latency at every macro clock pin), FF hold in sign-off
+   * - R7
+     - ``rst_n`` falls just after E5. ``lkp_ready``, a flop with synchronous reset, stays high until
+       E6, and a lookup is accepted there into logic that the reset is already clearing.
+       ``apb_pready`` behaved alike under ``presetn``.
+     - high
+     - Every ready output, ``dlv_valid`` and ``apb_pready`` is gated by the out-of-reset flop of the
+       domain's reset synchronizer, which falls at the edge at which the reset takes the domain.
+       The assertion is synchronized as R15 requires.
+     - ``+test=resets`` with each reset asserted in every phase of a cycle while valid is held high,
+       on RTL and netlists
+   * - R8
+     - An APB write of ``mbist_start`` raises the request, and ``rst_n`` is low from 0.5 to 15.5 ns.
+       The core leaves reset, still sees the request and starts MBIST, while the register file saw
+       the core in reset and ended the write with ``pslverr``. The stale acknowledge could complete
+       the next command early.
+     - high
+     - The core takes a command only after it has seen the request low since its reset ended.
+       ``rst_n`` is held low at least four ``pclk`` periods (45 ``clk`` cycles).
+     - ``+test=resets`` with a core reset of minimum length started in each ``pclk`` cycle of a
+       command handshake, checking ``pslverr`` and the effect
+   * - R9
+     - A fill in the old mode reads the tags of set 0 before the strobe. The sweep reads set 0 at
+       E2, and the fill validates way w at E3. The sweep judged way w by the stale mode it read, so
+       a mismatched line survived or not depending on the array's old contents.
+     - medium
+     - The sweep's first read waits for the write of any fill in progress, at most three cycles.
+       The last clear comes at most 69 cycles after the strobe's acceptance.
+     - ``+test=revalidation`` with the strobe accepted in each cycle of a fill in progress,
+       ``FIGURE revalidation_cycles``, Murphi pipeline model
+   * - R10
+     - A strobe is accepted at E0 and an MBIST start arrives at E10. MBIST ranked above the sweep,
+       ran about 1,400 cycles, and revalidation ended near E1,470 against its limit of 70.
+     - medium
+     - MBIST waits until the pipeline, any fill or invalidate and any sweep have finished.
+     - ``+test=mbist`` with the start arriving during a sweep and during a fill, checking both cycle
+       figures
+   * - R11
+     - The decoders offer a fill of window W decoded before a store to W. The instruction cache's
+       invalidate of W ranks above the fill and is accepted first. The fill is then accepted and
+       writes the old line back, and the next lookup hits old code.
+     - high
+     - A fill on offer in the cycle in which an invalidate is accepted is accepted but not written.
+       The decoders offer no line decoded from older bytes after that cycle.
+     - ``+test=invalidate`` with fill and invalidate offered together and a cycle apart, Murphi
+       message model
+   * - R12
+     - Two threads run in different address spaces with equal mode bits. Thread 1 looks up a linear
+       address at which thread 0's code is cached and hits it.
+     - high
+     - The code-segment tag in lookups and fills differs between live address spaces. An address
+       space switch raises ``lkp_mode_change`` with the new tag, and a mapping change needs a
+       flush.
+     - ``+test=random`` with two threads in separate address spaces and switches between spaces
+   * - R13
+     - A fill is accepted just before the core takes a flush. The flush clears the valid bits, and
+       the fill then writes its way and sets its valid bit, so the line survives the flush.
+     - high
+     - The flush holds the request ports not ready and waits for any fill in progress before it
+       clears and acknowledges. The message model includes the flush.
+     - ``+test=control`` with the flush taken in each cycle of a fill in progress, Murphi message
+       model
+   * - R14
+     - ``func`` holds the MBIST select at 0 and ``mbist`` held it at 1 by case analysis, so the path
+       from the select flop to 48 macros was timed in no mode. A macro could capture a half-switched
+       address or enable at the first MBIST access or the first lookup after MBIST.
+     - medium
+     - Every macro enable is off for four cycles on both sides of each select change. ``mbist`` has
+       no case analysis on the select, which gets a four-cycle multicycle path with a testbench
+       assertion.
+     - sign-off timing in ``mbist`` mode, the assertion in every run, ``+test=mbist``
+   * - R15
+     - ``rst_n`` falls shortly before a ``clk`` edge. The asynchronously gated ``lkp_ready`` falls
+       inside the setup window of the fetch stage's flops, which can take the lookup as accepted
+       while the cache does not.
+     - high
+     - Each reset's assertion is synchronized as well as its release, and every ready and valid
+       output is gated by a flop output.
+     - ``+test=resets`` with each reset asserted in every phase of a cycle, sign-off timing of the
+       ready and valid outputs as flop outputs

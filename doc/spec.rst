@@ -1,0 +1,854 @@
+.. _doc-spec:
+
+Specification
+=============
+
+Sicklebill-OC (``uopc``) is the decoded micro-op cache of one core's front end. It holds
+64 sets of 12 ways. A line carries up to six 64-bit micro-ops that the legacy decoders produced
+from one 32-byte fetch window, together with a 128-bit immediate and displacement field, the
+instruction lengths and the line's prefix state. The cache accepts one lookup per clock cycle and
+delivers one line of up to six micro-ops per cycle on hits. It is one flat ASAP7 block clocked at
+901 ps, with 48 SRAM macros, memory BIST and 16 scan chains. The block is its own top level, and
+its top module is ``uopc``.
+
+The ports and what is seen at them are given in :ref:`doc-interface`, and the register file in
+:ref:`doc-registers`.
+
+.. _spec-storage:
+
+Storage
+-------
+
+Each way owns four macros, 48 in all. The valid bits and the not-recently-used (NRU) bits, one of
+each per line, are kept in 768 + 768 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 46 20
+
+   * - Macro
+     - Kit cell
+     - Word
+     - Ports
+   * - data 0
+     - ``fakeram7_64x256``
+     - micro-op slots 0 to 3
+     - single port
+   * - data 1
+     - ``fakeram7_64x256``
+     - slots 4 and 5 in bits [127:0], immediate and displacement field in bits [255:128]
+     - single port
+   * - tag
+     - ``fakeregfile_64x64``
+     - tag word (below)
+     - 1R1W, ``rclk`` and ``wclk`` both on ``clk``
+   * - length
+     - ``fakeram7_64x28``
+     - six lengths in bits [23:0], prefix state in bits [27:24]
+     - single port
+
+A macro is numbered 4 x way + kind, with kind 0 for data 0, 1 for data 1, 2 for the tag and 3 for
+the length macro. MBIST reports failures by this number.
+
+The kit ships no usable simulation model for these macros (the model of ``fakeregfile_64x64`` has
+the wrong ports), so the project keeps its own models with the kit's pin names. A single-port macro
+writes or reads on a rising edge with its chip enable high and holds its read data otherwise. The
+tag macro reads on ``rclk`` and writes on ``wclk``, and a read of a word written at the same edge
+returns the old word. Macro contents are random at power-up and no reset reaches them.
+
+.. _spec-line:
+
+Line format
+-----------
+
+The linear address is 48 bits. The tag is ``addr[47:11]``, the set index ``addr[10:5]`` and the
+start offset ``addr[4:0]``. A line is decoded from an entry point inside its window, so the start
+offset is stored and compared, and a lookup at another offset of the same window misses.
+
+.. list-table:: Tag word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [36:0]
+     - tag, ``addr[47:11]``
+   * - [48:37]
+     - mode, the 12 decode-mode attribute bits
+   * - [53:49]
+     - start offset, ``addr[4:0]``
+   * - [54]
+     - crossing bit
+   * - [55]
+     - parity, the XOR of bits [54:0] (even parity over the word's lower 56 bits)
+   * - [63:56]
+     - spare, written as zero and tested by MBIST only
+
+.. list-table:: Mode bits
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Attribute
+   * - [0]
+     - long mode
+   * - [1]
+     - default operand size
+   * - [2]
+     - default address size
+   * - [4:3]
+     - privilege class
+   * - [11:5]
+     - code-segment tag
+
+Slot i of the 384-bit micro-op field is bits [64i+63:64i], and length i is bits [4i+3:4i] of the
+24-bit length field. Slots fill from slot 0.
+
+.. _spec-lengths:
+
+Lengths, count and next address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An instruction can decode into more than one micro-op, so a length per slot would count some
+instructions twice. Length i is therefore the length in bytes of the instruction whose last
+micro-op sits in slot i. It is zero in that instruction's other slots and in empty slots. The
+micro-op count of a line is one more than the index of the highest non-zero length, and the next
+fetch address is the start address plus the sum of the six lengths.
+
+.. list-table:: A 3-byte instruction with two micro-ops, then a 2-byte instruction with one
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Micro-op
+     - A.0
+     - A.1
+     - B.0
+     - empty
+     - empty
+     - empty
+   * - Length
+     - 0
+     - 3
+     - 2
+     - 0
+     - 0
+     - 0
+
+The count is 3 and the next address is the start address plus 5.
+
+A line holds only instructions that start inside its window. Since an instruction is at most 15
+bytes long, a line ends at most 15 bytes into the following window and never reaches a third one.
+The crossing bit is set at fill when the start offset plus the sum of the lengths exceeds 32, which
+means that the line's last instruction runs into the next window.
+
+.. _spec-lookup:
+
+Lookup and hit rule
+-------------------
+
+A lookup reads all 48 macros at its set index. Way w hits when all of the following hold:
+
+* Its valid bit was set at both valid samples (see :ref:`spec-pipeline`).
+* Its tag word has good parity.
+* Its tag equals ``lkp_addr[47:11]``, its start offset equals ``lkp_addr[4:0]`` and its mode
+  equals ``lkp_mode``.
+* ``CTRL.enable``, as seen in the ``clk`` domain, is 1.
+
+The fill rule below keeps at most one way of a set matching any address and mode, which makes
+the hit one-hot. The thread bit takes no part in the hit and is returned with the delivery.
+
+A hit delivers the way's micro-ops, immediate field, lengths and prefix state, the count and the
+next address ``lkp_addr`` plus the sum of the lengths (modulo 2^48). A miss delivers zero in every
+field except the thread and the error bit. The error bit is set when a way of the set whose valid
+bit was set at both samples fails parity. Such a way never hits, and its valid bit is cleared with
+the lookup's result.
+
+On a hit the way's NRU bit is set. Setting a bit that would leave all 12 bits of a set at one
+clears the other 11 instead. When a hit and a fill write set bits in the same set at the same edge,
+both bits are set, and if all 12 would then be at one, only the bits set at that edge remain.
+
+.. _spec-fill:
+
+Fill and way choice
+-------------------
+
+A fill carries one line with the address and mode it was decoded at. It reads the tags of its set
+and then writes the four macros of one way and sets that way's valid and NRU bits. The way is
+chosen in this order:
+
+#. A valid way with good parity whose tag, start offset and mode equal the fill's.
+#. Else the lowest-numbered invalid way.
+#. Else the lowest-numbered way whose NRU bit is clear.
+
+Rewriting a matching line in place keeps every way match one-hot. Because the NRU rule never leaves
+all 12 bits at one, the third choice always exists. The written tag word holds the fill's tag, mode
+and start offset, the crossing bit from the lengths, the parity bit and zero spare bits. A way with
+bad parity is never the matching way, and the fill's tag read neither clears nor counts it.
+
+.. _spec-invalidate:
+
+Invalidate and the crossing rule
+--------------------------------
+
+The instruction cache sends one invalidate for every 32-byte window it writes. An invalidate names
+the window, and ``inv_addr[4:0]`` is ignored. It clears two groups of lines:
+
+* In set ``inv_addr[10:5]``, every valid way whose tag equals ``inv_addr[47:11]``, at any start
+  offset and mode.
+* In the previous window's set, every valid way that belongs to the previous window and has its
+  crossing bit set. With p = ``inv_addr[47:5]`` minus 1, that is set ``p[5:0]`` and tag
+  ``p[42:6]``. The tag is one less when the written window lies in set 0.
+
+Ways with bad parity in either set are cleared as well. The second group removes a line whose last
+instruction runs into the written window.
+
+.. list-table:: Example of the crossing rule
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Result
+   * - fill at 0x101A (set 0, tag 0x2) with lengths 2, 3 and 7
+     - the line ends at 0x1025 in window 0x1020, and its crossing bit is set (26 + 12 > 32)
+   * - invalidate 0x1022
+     - set 1 is searched for tag 0x2 at any offset, and set 0 for tag 0x2 with the crossing bit
+       set, which removes the line
+   * - invalidate of a window in set 0
+     - the previous window is in set 63, and its tag is one less
+
+.. _spec-revalidation:
+
+Revalidation
+------------
+
+A lookup with ``lkp_mode_change`` set starts a revalidation sweep, and its ``lkp_mode`` is the new
+mode. That lookup is served normally with its own mode. The sweep reads the tags of sets 0 to 63
+through the tag read port, one set per cycle, and clears every valid way whose mode differs from
+the new mode or whose parity is bad. The lines of both threads are judged against the new mode.
+All three request ports are not ready from the cycle after the strobe's acceptance until the sweep
+ends. Fills, invalidates, flush and MBIST wait for the sweep. The cycle count is derived in
+:ref:`spec-revalidation-count`.
+
+.. _spec-flush:
+
+Flush
+-----
+
+The flush command of the register file removes every line. The core holds the request ports not
+ready and waits until every issued lookup has its result, any fill or invalidate in progress has
+finished and any sweep has ended. It then clears all 768 valid bits and all 768 NRU bits and
+acknowledges the command. Because the flush waits for a fill in progress, the line that fill writes
+is removed too.
+
+Enable
+------
+
+``CTRL.enable`` at 0 forces every lookup to miss. Fills are still written, and invalidates,
+sweeps, flush and MBIST work as usual. Parity checks and the error bit are not affected. The enable
+crosses into ``clk`` through a two-flop synchronizer, and each lookup applies the value that the
+synchronizer holds during its L3 cycle.
+
+Parity
+------
+
+Parity protects the tag word's bits [54:0]. The data and length macros carry no parity. Lookups,
+invalidates and the sweep check every tag word they read. A valid way with bad parity never hits and
+is cleared, and every such finding is counted in ``PARITY_ERRORS``. Only a lookup reports it at the
+delivery port.
+
+.. _spec-address-spaces:
+
+Address spaces
+--------------
+
+The cache compares linear addresses and the mode but not the thread. The code-segment tag
+(``mode[11:5]``) is what keeps address spaces apart. The front end and decoders keep these rules:
+
+* The address spaces live at the same time, one per thread, carry different code-segment tags in
+  lookups and fills.
+* A thread's switch to another address space is signalled by ``lkp_mode_change`` on its first
+  lookup in the new space, with the new space's tag, which differs from the tag it replaces.
+* A fill carries the mode of the bytes it was decoded from. No fill decoded in an address space is
+  offered after the lookup that switches its thread away from that space has been accepted.
+* A change of the mapping of a live address space that keeps its tag is followed by a flush before
+  any lookup in that space.
+
+The sweep that a switch starts removes every line whose mode differs from the new one, including
+the other thread's lines. Lines of two live spaces cannot match each other's lookups because
+their tags differ. Without the third rule, a late fill of a space that has been left could survive
+until its tag is given to a new space.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Unit
+     - Module
+     - Work
+   * - request stage
+     - ``uopc_request``
+     - lookup request register and its pipeline copies
+   * - scheduler
+     - ``uopc_scheduler``
+     - array slot grant, macro address, data and enables, every ready output
+   * - lookup
+     - ``uopc_lookup``
+     - way registers, hit logic, way mux, next address, count
+   * - result queue
+     - ``uopc_queue``
+     - five entries, credits, delivery port
+   * - fill
+     - ``uopc_fill``
+     - fill buffer, tag read, way choice, write of the four macros
+   * - invalidate
+     - ``uopc_invalidate``
+     - tag reads of two sets, clear of matching ways
+   * - revalidation
+     - ``uopc_revalidate``
+     - sweep of 64 sets, clear of mismatched ways
+   * - line state
+     - ``uopc_line_state``
+     - 768 valid and 768 NRU flops
+   * - MBIST
+     - ``uopc_mbist``
+     - March sequencer, 48 comparators, fail flags, first-fail capture, cycle count
+   * - command
+     - ``uopc_command``
+     - ``clk`` side of the command handshake, enable synchronizer, counters, snapshot registers
+   * - register file
+     - ``uopc_regfile``
+     - APB slave on ``pclk``, ``CTRL``, ``pclk`` side of the handshake
+   * - macro wrappers
+     - ``uopc_ram_data``, ``uopc_ram_tag``, ``uopc_ram_len``
+     - one macro each, with its MBIST input muxes
+   * - clock and reset
+     - ``uopc_reset_sync``, ``uopc_sync``, ``uopc_clock_gate``
+     - reset synchronizers, two-flop synchronizers, clock gates
+
+.. _spec-pipeline:
+
+Pipeline
+--------
+
+All array work goes through one array slot per cycle. Edges are counted from the acceptance edge E0
+of a request. An operation issued at edge Ei has its address and enables captured by the macros at
+Ei. The way registers capture the read data at Ei+1, with no logic between a macro's read data and
+its way register. The L3 logic works on the way registers, and its results (queue write, valid
+clear, NRU update, fill way choice) are registered at Ei+2.
+
+.. list-table:: Lookup stages
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Ends at
+     - Work
+   * - L0
+     - E0
+     - the request register captures the accepted lookup
+   * - L1
+     - E1
+     - the scheduler and MBIST muxes drive all 48 macros, which capture the set index, and the
+       increment of ``addr[47:7]`` is formed
+   * - L2
+     - E2
+     - the way registers capture all 7,248 read bits (12 ways x 604), and the first valid sample
+       is registered
+   * - L3
+     - E3
+     - tag, offset, mode and parity checks, the second valid sample, the one-hot way select and the
+       12:1 mux of 594 bits into the result queue
+
+.. list-table:: Array operations
+   :header-rows: 1
+   :widths: 13 10 20 19 19 19
+
+   * - Operation
+     - Slots
+     - E1
+     - E2
+     - E3
+     - E4
+   * - lookup
+     - E1
+     - all 48 macros read the set
+     - way registers loaded, first valid sample registered
+     - result in the queue, NRU set on a hit, bad-parity ways cleared
+     -
+   * - fill
+     - E1, E4
+     - the tag macros read the fill's set
+     - tags in the way registers
+     - way choice registered
+     - the chosen way's four macros written, valid and NRU bits set
+   * - invalidate
+     - E1, E2
+     - the tag macros read set s
+     - the tag macros read set p
+     - matching ways of set s cleared
+     - matching ways of set p cleared
+
+A sweep that reads set k at edge S + k clears that set's mismatched ways at S + k + 2.
+
+The first valid sample is the valid flops' value after E1, and the second is their value after E2.
+A way hits only if both are set. The first keeps a way that a fill validates during the lookup
+from matching the stale tag that was read. The second lets an invalidate accepted before the lookup
+win.
+
+Only a 7-bit add and a carry select per way stand beside the compare in L3. The sum of six lengths
+is at most 90, so ``addr[6:0]`` plus the sum carries at most once into ``addr[47:7]``, whose
+increment is ready from L1.
+
+.. _spec-ordering:
+
+Ordering rules
+--------------
+
+The scheduler grants the array slot under these rules.
+
+* MBIST and the sweep own the slot while they run, and neither starts until the pipeline and any
+  other array operation have finished.
+* Fills and invalidates rank above lookups, and an invalidate ranks above a fill.
+* One fill or invalidate is in progress at a time, from its acceptance until its last array result
+  at E4. ``fill_ready`` and ``inv_ready`` are low meanwhile. An invalidate therefore cannot miss a
+  line that a fill in flight is about to write.
+* Every ready output is a flop output, gated only by the domain's out-of-reset flop. The scheduler
+  decides each ready one cycle ahead, and an accepted lookup always issues at the next edge.
+  ``lkp_ready`` is low in the cycle before edge En whenever a fill or invalidate holds the slot at
+  En+1.
+* At most one of ``lkp_ready``, ``fill_ready`` and ``inv_ready`` is high in a cycle. No two
+  requests are accepted at one edge.
+* If ``fill_valid`` is high in the cycle in which an invalidate is accepted, the next fill accepted
+  is accepted but not written, because it may hold bytes older than the write that caused the
+  invalidate. Such a fill reads and writes nothing. The decoders offer no line decoded from older
+  bytes after that cycle.
+* The sweep's first read waits for the write of any fill in progress.
+* Results are delivered in the order in which the lookups were accepted, one for each lookup.
+
+The outcomes of these rules at the ports are listed in :ref:`interface-meeting`.
+
+.. _spec-queue:
+
+Result queue
+------------
+
+The result queue has five entries. Each entry is written straight from the way mux through its own
+clock gate, with no mux ahead of its flops. ``lkp_ready`` is high for the edge after En only if the
+lookups accepted up to and including En and not delivered by En number four or fewer.
+
+A lookup holds a place from its acceptance at E0 until its result leaves the queue, at E4 at the
+earliest, which is four cycles. The ready flop for edge En+1 is set at En, before it is known
+whether a result leaves at En+1, and must count one place more. At one lookup per cycle with
+``dlv_ready`` high, four places are in use at every edge and the fifth covers the registered ready.
+Five entries therefore sustain one lookup per cycle.
+
+The same depth keeps the hit latency within its bound. A lookup is accepted with at most four
+results ahead of it. With ``dlv_ready`` high from its acceptance on, those results have left by E4,
+and its own result, written at E3, is on the port after E4 at the latest. The latency rule is
+stated in :ref:`interface-latency`.
+
+.. _spec-revalidation-count:
+
+Revalidation cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let E0 be the strobe's acceptance. The strobe lookup takes the slot at E1, and the sweep can read
+set 0 at E2 at the earliest. A fill accepted before the strobe writes at most three cycles after it
+(a fill accepted at E-1 writes at E3), and the sweep's first read then waits until E4. With one set
+per cycle, set 63 is read at E67 at the latest and its clear is registered at E69. The last clear
+therefore comes at most 69 cycles after the strobe's acceptance, against the limit of 70. The
+request ports are ready again from the cycle after the edge of the last clear.
+
+.. _spec-mbist:
+
+MBIST
+-----
+
+MBIST is started by the ``mbist_start`` command and read back through the register file. It runs
+March C- at the core clock on all 48 macros in lockstep, with the same address and operation in
+every macro, and compares every read in the macro's own way registers.
+
+When the core takes the command, the request ports go not ready. Results already in the queue are
+still delivered. The sequencer waits until no lookup is in flight, no fill, invalidate or flush is
+in progress and any sweep has ended, and then runs these steps:
+
+#. Four cycles with every macro enable off, after which the MBIST select rises.
+#. Four cycles with every macro enable off.
+#. March C- with the solid background, then again with the checkerboard background.
+#. Four cycles with every macro enable off, in which the last compares finish.
+#. The select falls, and all 768 valid and 768 NRU bits are cleared.
+#. Four cycles with every macro enable off, after which ``done`` is set and the request ports
+   return.
+
+.. list-table:: March C- elements
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Element
+     - Address order
+     - Operations on each word
+   * - 0
+     - up
+     - w0
+   * - 1
+     - up
+     - r0, w1
+   * - 2
+     - up
+     - r1, w0
+   * - 3
+     - down
+     - r0, w1
+   * - 4
+     - down
+     - r1, w0
+   * - 5
+     - up
+     - r0
+
+Bit i of the word at address a is written or expected as d XOR (c AND (i[0] XOR a[0])). Here d is
+the operation's data value (0 for w0 and r0, 1 for w1 and r1) and c is 0 for the solid background
+and 1 for the checkerboard. Every bit of every word is tested, the spare tag bits included. The tag
+macro writes through its write port and reads through its read port.
+
+A read issued at Ei reaches the macro's way register at Ei+1, and the macro's fail flag is
+registered at Ei+2. The first failure records the macro number, the address, the element and the
+background. When several macros fail at the same edge, the lowest number is recorded. A new start
+clears the previous results.
+
+The MBIST muxes sit on the macro inputs only, inside each macro's wrapper, and the comparators read
+the way registers. No test logic sits between a macro's read data and its first flop, and the
+functional paths into the macros are timed through the muxes.
+
+The four idle cycles on both sides of each select change let the select reach every macro input
+under a four-cycle multicycle path (see :ref:`spec-clocking`). A testbench assertion checks that no
+macro enable is active within four cycles of a select change.
+
+.. _spec-mbist-count:
+
+Cycle count
+~~~~~~~~~~~
+
+Each background takes 10 operations on each of 64 words. Counted from the start command's arrival
+in ``clk`` to ``done``, the run takes
+
+   N = W + 4 + 4 + 2 x 10 x 64 + 4 + 4 + c = W + 1,296 + c
+
+cycles. W is the wait from the command's arrival until the core is idle, a few cycles from an idle
+core and up to about 70 while a sweep runs. c covers the start pulse and the line clear. This is
+about 1,400 cycles at most, against the limit of 20,000. The count is read in ``MBIST_CYCLES`` and
+printed by the testbench as ``FIGURE mbist_cycles``.
+
+.. _spec-clocking:
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 0.901 ns
+     - everything but the register file, MBIST at speed
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - APB register file, asynchronous to ``clk``
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 24 28 38
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Timed
+   * - ``func``
+     - ``clk`` 0.901 ns, ``pclk`` 10 ns
+     - ``scan_en`` 0, MBIST select 0
+     - functional paths, through the MBIST muxes
+   * - ``mbist``
+     - ``clk`` 0.901 ns, ``pclk`` 10 ns
+     - ``scan_en`` 0
+     - functional paths, sequencer to macros, way registers to comparators
+   * - ``shift``
+     - ``clk`` and ``pclk`` both 10 ns, in phase
+     - ``scan_en`` 1
+     - scan paths
+
+In shift mode the tester drives both clock pins from one 100 MHz source, and the two clocks are
+timed together. In the other modes, ``clk`` and ``pclk`` meet only at two-flop synchronizers and
+at the four-phase handshake of commands and snapshots.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Signal
+     - From
+     - To
+     - Kind
+   * - ``CTRL.enable``
+     - ``pclk``
+     - ``clk``
+     - two-flop synchronizer
+   * - command request, with its code held stable
+     - ``pclk``
+     - ``clk``
+     - two-flop synchronizer on the request
+   * - command acknowledge
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer
+   * - core out of reset (``STATUS.core_reset``)
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer
+   * - enable as seen in ``clk`` (``STATUS.enable_seen``)
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer
+   * - snapshot registers
+     - ``clk``
+     - ``pclk``
+     - held stable while read, qualified by the handshake
+
+Every ready output and ``dlv_valid`` leaves from flops on ``clk``, and ``apb_pready`` from flops on
+``pclk``.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Registers
+     - Gates
+     - Enable
+   * - way registers
+     - 48
+     - one per macro, the macro's read issued at the previous edge (registered)
+   * - result queue
+     - 5
+     - one per entry, the entry's write
+   * - fill buffer, request stage
+     - by load enable
+     - the register's load
+
+The gates use the kit's integrated clock gate behind a wrapper, with ``scan_en`` on the test
+enable. The way-register and queue gates stand at the same depth of the tree near the trunk.
+Both ends of the L3 path then see the same gate delay, and an idle cache stops the clock to every
+way register.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Exception
+     - Modes
+     - Reason
+   * - case analysis ``scan_en`` 0
+     - ``func``, ``mbist``
+     - scan is off in operation
+   * - case analysis ``scan_en`` 1
+     - ``shift``
+     - only shift paths are timed at 100 MHz
+   * - case analysis MBIST select 0
+     - ``func``
+     - the select is low in operation, and the muxes stay in the timed path
+   * - multicycle from the MBIST select flop to the macro inputs, setup 4 and hold 3
+     - ``mbist``
+     - every macro enable is off for four cycles on both sides of a select change, checked by a
+       testbench assertion
+   * - ``set_max_delay -ignore_clock_latency`` of 901 ps with ``set_false_path -hold`` on every
+       crossing path
+     - ``func``, ``mbist``
+     - two-flop synchronizers and the handshake, whose data is held stable
+   * - the same on ``rst_n`` and ``presetn`` into their synchronizers
+     - ``func``, ``mbist``
+     - asynchronous inputs
+
+No clock groups and no full false paths are used.
+
+.. _spec-resets:
+
+Resets
+------
+
+Each domain has one active-low reset input, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``.
+The raw reset passes through a two-flop synchronizer that synchronizes its assertion as well as
+its release. The synchronizer's output resets every flop of the domain synchronously, because no
+ASAP7 scan flop has an asynchronous reset. Its second flop, the out-of-reset flop, gates every
+ready output, ``dlv_valid`` and ``apb_pready``. These outputs are the AND of two flop outputs and
+change only after a clock edge. A reset therefore never moves them inside a neighbour's setup
+window, as an asynchronous assertion would (:ref:`doc-design-review`, R15). A request accepted up to
+the edge at which the synchronized reset asserts is discarded by it. Both clocks must run while
+their reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 36 36
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - The other domain sees
+   * - ``rst_n``
+     - 40 ns (45 ``clk`` cycles, four ``pclk`` periods)
+     - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
+       state, counters and snapshot registers. The arrays keep their content, but every line is
+       invalid.
+     - ``STATUS.core_reset`` at 1. A command write ends with ``pslverr`` and has no effect, and a
+       command in progress when the reset is seen ends with ``pslverr``.
+   * - ``presetn``
+     - four ``pclk`` cycles (40 ns)
+     - ``CTRL`` to its reset value, the pending command handshake
+     - the enable returns to 1. A command the core has taken runs to its end without an
+       acknowledge, and a running MBIST goes on.
+
+The register file learns of a core reset through its two-flop synchronizer on ``pclk``. Low for four
+``pclk`` periods, ``rst_n`` keeps the core's out-of-reset flop low across at least three ``pclk``
+edges, and the register file always sees the reset. After its reset the core takes a command only
+once it has seen the request low, and a request raised before the reset is never taken late
+(:ref:`doc-design-review`, R8). The 45 cycles also cover the four idle cycles that must follow a
+fall of the MBIST select. For ``presetn``, four cycles allow two edges for the synchronizer, one for
+the synchronous reset and one for an assertion that falls inside a setup window.
+
+What the ports do during and after each reset is stated in :ref:`interface-reset`.
+
+.. _spec-scan:
+
+Scan
+----
+
+Every flop is replaced by a scan flop, and the chains are stitched in layout. ``scan_out`` is
+therefore tied low in the RTL. There are 16 chains, chain i running from ``scan_in[i]`` to
+``scan_out[i]``, and the longest chain is at most 5% longer than the shortest. A chain that holds
+flops of both domains passes from one to the other once, through a lockup latch. No chain ends on
+the first flop of a synchronizer.
+
+``scan_en`` reaches every scan flop, the test enable of every clock gate and the macro enables
+through a buffer tree of its own, timed in shift mode. While ``scan_en`` is high every macro chip
+enable is forced off, and shifting neither reads nor writes the arrays.
+
+.. _spec-budget:
+
+Timing budget
+-------------
+
+The setup budget of a ``clk`` cycle is 901 ps less 27 ps of uncertainty, 874 ps. The figures below
+are estimates at SS, 0.63 V and 100 C with 5% OCV and 10% on the macros, whose timing view is
+typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Path
+     - Estimate
+   * - L3
+     - way register, compare and parity, one-hot select fanned out to 594 bits, 12:1 mux, queue flop
+     - about 530 of 874 ps
+   * - L1
+     - request register, scheduler mux, MBIST mux, fan-out to 48 macros, macro setup
+     - about 350 ps
+   * - L2
+     - macro access (218 ps typical, derated), wire to the band, way register
+     - about 390 ps
+
+L3 is the critical path. It cannot be pipelined further, because the front end's redirect loop
+fixes the hit latency. The floorplan keeps it short and puts the long wires from the macro rows
+into L2, which has about 660 ps left after the macro's access time. The port budgets apply in both
+directions of each interface. Inputs cross the north macro rows with at least 469 ps left after the
+fill's 405 ps, and the delivery crosses the south row with about 424 ps left after its 450 ps.
+
+.. _spec-size:
+
+Size
+----
+
+The planned size is about 86,000 cells. The first estimate, unit by unit, is lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Cells, first estimate
+   * - way registers and lookup logic
+     - 16,000
+   * - MBIST comparators and sequencer
+     - 15,000
+   * - result queue
+     - 5,500
+   * - line state, fill, invalidate, revalidation, scheduler
+     - 8,000
+   * - register file, crossings, request stage
+     - 2,500
+   * - repair, hold and tree buffers
+     - 12,000
+   * - total
+     - about 59,000
+
+The ways parameter stays at 12, the largest accepted value, and nothing is added to reach a size.
+The planned figure is corrected to the trial synthesis count once that count is taken. The trial
+synthesis count is given in the README.
+
+.. _spec-die:
+
+Die size
+~~~~~~~~
+
+The outline is a rectangle 1.6 times wider than tall, sized for 62% utilization counting the
+macros and the standard cells (scan flops, clock gates and taps included, before placement
+buffering). The macro areas come from the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 14 22
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+     - 24
+     - 37,344
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 234
+     - 12
+     - 2,808
+   * - ``fakeram7_64x28``
+     - 14.63 x 6
+     - 88
+     - 12
+     - 1,056
+   * - macros
+     -
+     -
+     - 48
+     - about 41,200
+
+With A the cell area, the core area is (41,200 + A) / 0.62, its width the square root of 1.6 times
+that area and its height the width over 1.6. The first estimate of about 12,000 um2 of standard
+cells gives about 85,800 um2, near 370 x 232 um. The outline is set from the trial synthesis and
+fixed at RTL freeze. The floorplan is described in :ref:`doc-floorplan`.
