@@ -137,7 +137,7 @@ run that covers it. Tests are named by their testbench run.
        from the select flop to 48 macros was timed in no mode. A macro could capture a half-switched
        address or enable at the first MBIST access or the first lookup after MBIST.
      - medium
-     - Every macro enable is off for four cycles on both sides of each select change. ``mbist`` has
+     - Every macro enable is off for four cycles after each select change and before its fall. ``mbist`` has
        no case analysis on the select, which gets a four-cycle multicycle path with a testbench
        assertion.
      - sign-off timing in ``mbist`` mode, the assertion in every run, ``+test=mbist``

@@ -530,9 +530,10 @@ The MBIST muxes sit on the macro inputs only, inside each macro's wrapper, and t
 the way registers. No test logic sits between a macro's read data and its first flop, and the
 functional paths into the macros are timed through the muxes.
 
-The four idle cycles on both sides of each select change let the select reach every macro input
-under a four-cycle multicycle path (see :ref:`spec-clocking`). A testbench assertion checks that no
-macro enable is active within four cycles of a select change.
+Every macro enable is off for the four cycles that follow each change of the select, and for the
+four cycles before it falls. The select then reaches every macro input under a four-cycle
+multicycle path (see :ref:`spec-clocking`). An assertion in each macro wrapper checks that no
+enable is active within four cycles after a select change.
 
 .. _spec-mbist-count:
 
@@ -542,12 +543,13 @@ Cycle count
 Each background takes 10 operations on each of 64 words. Counted from the start command's arrival
 in ``clk`` to ``done``, the run takes
 
-   N = W + 4 + 4 + 2 x 10 x 64 + 4 + 4 + c = W + 1,296 + c
+   N = 1 + 2 + W + 4 + 2 x 10 x 64 + 4 + 4 = W + 1,295
 
-cycles. W is the wait from the command's arrival until the core is idle, a few cycles from an idle
-core and up to about 70 while a sweep runs. c covers the start pulse and the line clear. This is
-about 1,400 cycles at most, against the limit of 20,000. The count is read in ``MBIST_CYCLES`` and
-printed by the testbench as ``FIGURE mbist_cycles``.
+cycles. The first cycle takes the command to the MBIST start pulse, and two more hold the ports
+before the core is judged idle. W is the further wait until the core is idle, zero from an idle core
+and up to about 70 while a sweep runs. The three groups of four are the idle cycles after the select
+rises, before it falls and after it falls, and the line clear comes with ``done``. The count is read
+in ``MBIST_CYCLES`` and printed by the testbench as ``FIGURE mbist_cycles``.
 
 .. _spec-clocking:
 

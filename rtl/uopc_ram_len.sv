@@ -1,0 +1,51 @@
+module uopc_ram_len (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic bist_select,
+  input  logic [5:0] addr,
+  input  logic ce,
+  input  logic we,
+  input  logic [27:0] wdata,
+  input  logic [5:0] bist_addr,
+  input  logic bist_ce,
+  input  logic bist_we,
+  input  logic bist_background,
+  input  logic bist_checker,
+  output logic [27:0] rdata,
+  output logic read_issue
+);
+
+  logic [27:0] bist_wdata;
+  logic [5:0] ram_addr;
+  logic ram_ce;
+  logic ram_we;
+  logic [27:0] ram_wdata;
+
+  // march pattern, odd bits inverted on even words and even bits on odd words
+  assign bist_wdata = {14{bist_background ^ (bist_checker & ~bist_addr[0]), bist_background ^ (bist_checker & bist_addr[0])}};
+
+  // mbist input muxes
+  assign ram_addr = bist_select ? bist_addr : addr;
+  assign ram_ce = (bist_select ? bist_ce : ce) & ~scan_en;
+  assign ram_we = bist_select ? bist_we : we;
+  assign ram_wdata = bist_select ? bist_wdata : wdata;
+
+  assign read_issue = ram_ce & ~ram_we;
+
+  fakeram7_64x28 u_ram (
+    .rd_out(rdata),
+    .addr_in(ram_addr),
+    .we_in(ram_we),
+    .wd_in(ram_wdata),
+    .clk(clk),
+    .ce_in(ram_ce)
+  );
+
+  // the select reaches the macro pins as a four-cycle path, so neither leg may enable the macro meanwhile
+  always @(posedge clk) begin
+    if (!scan_en && (ce || bist_ce)) begin
+      assert (bist_select == $past(bist_select, 1) && bist_select == $past(bist_select, 2) && bist_select == $past(bist_select, 3) && bist_select == $past(bist_select, 4));
+    end
+  end
+
+endmodule
