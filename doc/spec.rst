@@ -482,7 +482,7 @@ When the core takes the command, the request ports go not ready. Results already
 still delivered. The sequencer waits until no lookup is in flight, no fill, invalidate or flush is
 in progress and any sweep has ended, and then runs these steps:
 
-#. Four cycles with every macro enable off, after which the MBIST select rises.
+#. The MBIST select rises.
 #. Four cycles with every macro enable off.
 #. March C- with the solid background, then again with the checkerboard background.
 #. Four cycles with every macro enable off, in which the last compares finish.

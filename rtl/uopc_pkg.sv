@@ -11,6 +11,7 @@ package uopc_pkg;
   localparam int TAG_BITS = 37;
   localparam int OFFSET_BITS = 5;
   localparam int MODE_BITS = 12;
+  localparam int WINDOW_BITS = ADDR_BITS - OFFSET_BITS;
 
   // line fields
   localparam int UOP_BITS = 64;
@@ -19,6 +20,11 @@ package uopc_pkg;
   localparam int LEN_BITS = 4;
   localparam int LENS_BITS = SLOTS * LEN_BITS;
   localparam int PREFIX_BITS = 4;
+  localparam int COUNT_BITS = 3;
+
+  // next address, low part added in L3 and high part incremented in L1
+  localparam int LOW_BITS = 7;
+  localparam int HIGH_BITS = ADDR_BITS - LOW_BITS;
 
   // port payloads
   localparam int LKP_BITS = ADDR_BITS + MODE_BITS + 2;

@@ -1,0 +1,54 @@
+module uopc_line_state
+  import uopc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [SET_BITS-1:0] read_set,
+  input  logic [SET_BITS-1:0] result_set,
+  input  logic [WAYS-1:0] clear_ways,
+  input  logic [WAYS-1:0] hit_ways,
+  input  logic fill_write,
+  input  logic [SET_BITS-1:0] fill_set,
+  input  logic [WAYS-1:0] fill_way,
+  input  logic clear_all,
+  output logic [WAYS-1:0] read_valid,
+  output logic [WAYS-1:0] result_nru
+);
+
+  logic [WAYS-1:0] valid [SETS];
+  logic [WAYS-1:0] nru [SETS];
+  logic [WAYS-1:0] first_sample;
+
+  // first sample after the read's issue, second one live in L3
+  always_ff @(posedge clk) begin
+    first_sample <= valid[read_set];
+  end
+
+  assign read_valid = first_sample & valid[result_set];
+  assign result_nru = nru[result_set];
+
+  // L3 results and fill writes
+  // a fill's set wins over a clear of the same way at the same edge, because the clear was judged on the old line
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic result_here;
+    logic fill_here;
+    logic [WAYS-1:0] set_ways;
+    logic [WAYS-1:0] used_ways;
+
+    assign result_here = result_set == SET_BITS'(s);
+    assign fill_here = fill_write && fill_set == SET_BITS'(s);
+    assign set_ways = (fill_here ? fill_way : '0) | (result_here ? hit_ways : '0);
+    assign used_ways = nru[s] | set_ways;
+
+    always_ff @(posedge clk) begin
+      if (rst || clear_all) begin
+        valid[s] <= '0;
+        nru[s] <= '0;
+      end else begin
+        valid[s] <= (valid[s] & ~(result_here ? clear_ways : '0)) | (fill_here ? fill_way : '0);
+        nru[s] <= (&used_ways) ? set_ways : used_ways;
+      end
+    end
+  end
+
+endmodule
