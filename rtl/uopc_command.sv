@@ -53,6 +53,7 @@ module uopc_command
   logic [31:0] invalidates;
   logic [31:0] revalidations;
   logic [31:0] parity_errors;
+  logic [3:0] parity_errors_found;
 
   logic [19:0] status_copy;
   logic [MACROS-1:0] fail_copy;
@@ -143,6 +144,15 @@ module uopc_command
   end
 
   // event counters
+  // the parity count comes from the L3 popcount late in the cycle, so it is registered before the add
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity_errors_found <= '0;
+    end else begin
+      parity_errors_found <= event_parity_errors;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lookups <= '0;
@@ -157,7 +167,7 @@ module uopc_command
       fills <= fills + 32'(event_fill);
       invalidates <= invalidates + 32'(event_invalidate);
       revalidations <= revalidations + 32'(event_revalidation);
-      parity_errors <= parity_errors + 32'(event_parity_errors);
+      parity_errors <= parity_errors + 32'(parity_errors_found);
     end
   end
 

@@ -55,8 +55,8 @@ module uopc_mbist
   logic [5:0] issue_address;
   logic [2:0] issue_element;
   logic compare_read;
-  logic expected_even;
-  logic expected_odd;
+  logic [MACROS-1:0] expected_even;
+  logic [MACROS-1:0] expected_odd;
   logic compare_checker;
   logic [5:0] compare_address;
   logic [2:0] compare_element;
@@ -65,7 +65,6 @@ module uopc_mbist
   logic [5:0] result_address;
   logic [2:0] result_element;
 
-  logic [DATA_BITS-1:0] expected;
   logic [MACROS-1:0] differs;
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
@@ -228,8 +227,8 @@ module uopc_mbist
     issue_checker <= bist_checker;
     issue_address <= bist_addr;
     issue_element <= element;
-    expected_even <= issue_polarity ^ (issue_checker & issue_address[0]);
-    expected_odd <= issue_polarity ^ (issue_checker & ~issue_address[0]);
+    expected_even <= {MACROS{issue_polarity ^ (issue_checker & issue_address[0])}};
+    expected_odd <= {MACROS{issue_polarity ^ (issue_checker & ~issue_address[0])}};
     compare_checker <= issue_checker;
     compare_address <= issue_address;
     compare_element <= issue_element;
@@ -239,13 +238,12 @@ module uopc_mbist
   end
 
   // comparators on the way registers
-  assign expected = {(DATA_BITS / 2){expected_odd, expected_even}};
-
+  // each macro's comparator has its own copy of the expected pattern, so that no copy spans the band
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    assign differs[w * 4 + KIND_DATA0] = |(way_data[w * WAY_BITS +: DATA_BITS] ^ expected);
-    assign differs[w * 4 + KIND_DATA1] = |(way_data[w * WAY_BITS + DATA_BITS +: DATA_BITS] ^ expected);
-    assign differs[w * 4 + KIND_TAG] = |(way_data[w * WAY_BITS + 2 * DATA_BITS +: TAGW_BITS] ^ expected[TAGW_BITS-1:0]);
-    assign differs[w * 4 + KIND_LEN] = |(way_data[w * WAY_BITS + 2 * DATA_BITS + TAGW_BITS +: LENW_BITS] ^ expected[LENW_BITS-1:0]);
+    assign differs[w * 4 + KIND_DATA0] = |(way_data[w * WAY_BITS +: DATA_BITS] ^ {(DATA_BITS / 2){expected_odd[w * 4 + KIND_DATA0], expected_even[w * 4 + KIND_DATA0]}});
+    assign differs[w * 4 + KIND_DATA1] = |(way_data[w * WAY_BITS + DATA_BITS +: DATA_BITS] ^ {(DATA_BITS / 2){expected_odd[w * 4 + KIND_DATA1], expected_even[w * 4 + KIND_DATA1]}});
+    assign differs[w * 4 + KIND_TAG] = |(way_data[w * WAY_BITS + 2 * DATA_BITS +: TAGW_BITS] ^ {(TAGW_BITS / 2){expected_odd[w * 4 + KIND_TAG], expected_even[w * 4 + KIND_TAG]}});
+    assign differs[w * 4 + KIND_LEN] = |(way_data[w * WAY_BITS + 2 * DATA_BITS + TAGW_BITS +: LENW_BITS] ^ {(LENW_BITS / 2){expected_odd[w * 4 + KIND_LEN], expected_even[w * 4 + KIND_LEN]}});
   end
 
   // fail flags and first fail
