@@ -1,0 +1,67 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {L R SL} { string cat $platform/lef/asap7sc7p5t_28_ $flavor _1x_220121a.lef }]
+set macro_cells {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+set macro_lefs [lmap macro $macro_cells { string cat $platform/lef/ $macro .lef }]
+set corner_libs(ss) {}
+set corner_libs(ff) {}
+foreach corner {ss ff} {
+  set tag [string toupper $corner]
+  foreach vt {LVT RVT SLVT} {
+    lappend corner_libs($corner) \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_cells {
+    lappend corner_libs($corner) $platform/lib/NLDM/$macro.lib
+  }
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
+set constraints constraints/uopc_func.sdc
+
+# floorplan
+set core_utilization 0.62
+set core_aspect 1.6
+set core_margin 2.16
+set macro_halo 1.0
+set macro_gap 0.216
+set data_channel 16.2
+set channel_density 25
+set tag_channel 6.0
+set length_channel 6.0
+set length_stack_gap 2.0
+set cluster_gap 4.0
+set band_center_gap 12.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set band_strap_width 0.12
+set band_strap_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# scan
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+
+# placement
+set place_modes {func mbist}
+set place_density 0.70
+set setup_margin 10
+set area_per_period 20
