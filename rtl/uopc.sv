@@ -329,6 +329,7 @@ module uopc
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     uopc_ram_data u_data0 (
       .clk(clk),
+      .rst(rst),
       .scan_en(scan_en),
       .bist_select(bist_select),
       .addr(array_set),
@@ -346,6 +347,7 @@ module uopc
 
     uopc_ram_data u_data1 (
       .clk(clk),
+      .rst(rst),
       .scan_en(scan_en),
       .bist_select(bist_select),
       .addr(array_set),
@@ -363,6 +365,7 @@ module uopc
 
     uopc_ram_tag u_tag (
       .clk(clk),
+      .rst(rst),
       .scan_en(scan_en),
       .bist_select(bist_select),
       .raddr(array_set),
@@ -381,6 +384,7 @@ module uopc
 
     uopc_ram_len u_len (
       .clk(clk),
+      .rst(rst),
       .scan_en(scan_en),
       .bist_select(bist_select),
       .addr(array_set),

@@ -1,5 +1,6 @@
 module uopc_ram_tag (
   input  logic clk,
+  input  logic rst,
   input  logic scan_en,
   input  logic bist_select,
   input  logic [5:0] raddr,
@@ -47,9 +48,10 @@ module uopc_ram_tag (
     .wclk(clk)
   );
 
-  // the select reaches the macro pins as a four-cycle path, so neither leg may enable the macro meanwhile
+  // the select reaches the macro pins as a four-cycle path, so neither leg may enable the macro meanwhile;
+  // the check waits for reset, because flops start at random before it
   always @(posedge clk) begin
-    if (!scan_en && (ren || wen || bist_ren || bist_wen)) begin
+    if (!rst && !scan_en && (ren || wen || bist_ren || bist_wen)) begin
       assert (bist_select == $past(bist_select, 1) && bist_select == $past(bist_select, 2) && bist_select == $past(bist_select, 3) && bist_select == $past(bist_select, 4));
     end
   end
