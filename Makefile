@@ -4,6 +4,8 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD THREADS PLATFORM_DIR
 
+GDS_MERGE ?= klayout -b -r
+
 include tools/tools.mk
 
 RTL ?= rtl/uopc_pkg.sv $(filter-out rtl/uopc_pkg.sv,$(sort $(wildcard rtl/uopc*.sv)))
@@ -11,8 +13,8 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan place pictures clean FORCE
-all: place
+.PHONY: all synth floorplan pdn scan place cts route finish pictures clean FORCE
+all: finish
 
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds the hashes of the
 # inputs and is rewritten only when they differ.
@@ -27,13 +29,19 @@ $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,floorplan,$(BUILD)/synth/uopc.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,pdn,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,scan,$(BUILD)/2_pdn.odb flow/scan.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/place.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/place.tcl flow/channels.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,finish,$(BUILD)/6_route.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(SETTINGS)))
 
 synth: $(BUILD)/synth/uopc.v
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/final/uopc.gds
 
 $(BUILD)/synth/uopc.v: $(STAMPS)/synth.inputs
 	@mkdir -p $(BUILD)/synth
@@ -51,6 +59,20 @@ $(BUILD)/3_scan.odb: $(STAMPS)/scan.inputs
 $(BUILD)/4_place.odb: $(STAMPS)/place.inputs
 	$(LAYOUT) -log $(BUILD)/4_place.log flow/place.tcl > /dev/null
 
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.inputs
+	$(LAYOUT) -log $(BUILD)/5_cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.inputs
+	$(LAYOUT) -log $(BUILD)/6_route.log flow/route.tcl > /dev/null
+
+# The final DEF and netlist come from the routed database, the GDS from the DEF and the kit's cell layouts.
+$(BUILD)/final/uopc.gds: $(STAMPS)/finish.inputs
+	@mkdir -p $(BUILD)/final
+	$(LAYOUT) -log $(BUILD)/7_finish.log flow/finish.tcl > /dev/null
+	$(GDS_MERGE) flow/gds.py > $(BUILD)/final/gds.log 2>&1
+	DEF=$(BUILD)/final/uopc.def IMAGE=$(BUILD)/final/uopc.png RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
 # pictures of each saved layout, drawn from its DEF
 pictures: $(patsubst %.def,%.png,$(wildcard $(BUILD)/[0-9]_*.def))
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
@@ -60,3 +82,13 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# own checks, gate-level simulation and equivalence
+include tools/sim.mk
+include tools/eqcheck.mk
+include scripts/checks.mk
+
+# the continuous-integration run that the README names
+.PHONY: ci
+ci:
+	scripts/ci.sh

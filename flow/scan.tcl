@@ -187,7 +187,7 @@ foreach chain $chains {
       if {$previous eq ""} {
         set source $scan_in
       } elseif {!$first} {
-        set source [net_of $flop D]
+        set source [net_of $previous QN]
       } elseif {$previous_port eq "pclk" && $port ne "pclk"} {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$index"]
         set latch_out [odb::dbNet_create $block "scan_lockup_${index}_q"]

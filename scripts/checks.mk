@@ -1,0 +1,88 @@
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+CHECK_DEF ?= $(BUILD)/4_place.def
+CHECK_SCAN_DEF ?= $(BUILD)/3_scan.def
+CHECK_NETLIST ?= $(BUILD)/4_place.v
+
+.PHONY: checks check-floorplan check-floorplan-faults check-scan-shift check-scan-shift-faults
+checks: check-floorplan check-scan-shift
+
+# floorplan, pins, layers and scan chains
+FLOORPLAN_CHECK = BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=flow/settings.tcl SCAN_DEF=$(CHECK_SCAN_DEF) \
+  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
+
+# The log keeps the exit status, so that the chain table is there for the shift simulation even when a
+# check fails.
+$(CHECKS)/floorplan/check.log $(CHECKS)/floorplan/scan_chains.tsv &: $(CHECK_DEF) $(CHECK_SCAN_DEF) \
+    scripts/check_floorplan.tcl flow/settings.tcl
+	@mkdir -p $(CHECKS)/floorplan
+	@rm -f $(CHECKS)/floorplan/scan_chains.tsv
+	-DEF=$(CHECK_DEF) SCAN_REPORT=$(CHECKS)/floorplan/scan_chains.tsv $(FLOORPLAN_CHECK) \
+	  > $(CHECKS)/floorplan/check.log.new 2>&1; echo "exit status $$?" >> $(CHECKS)/floorplan/check.log.new
+	@mv $(CHECKS)/floorplan/check.log.new $(CHECKS)/floorplan/check.log
+
+check-floorplan: $(CHECKS)/floorplan/check.log
+	@grep -E '^(PASS|FAIL|  |[0-9]+ checks|Error)' $<
+	@grep -qx 'exit status 0' $<
+
+check-floorplan-faults: $(CHECK_DEF) $(CHECK_SCAN_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_faults.sed
+	@mkdir -p $(CHECKS)/floorplan_faults
+	sed -f tests/cases/floorplan_faults.sed $(CHECK_DEF) > $(CHECKS)/floorplan_faults/layout.def
+	-DEF=$(CHECKS)/floorplan_faults/layout.def $(FLOORPLAN_CHECK) \
+	  > $(CHECKS)/floorplan_faults/check.log 2>&1; echo "exit status $$?" >> $(CHECKS)/floorplan_faults/check.log
+	@grep -E '^(FAIL|  chain 3 )' $(CHECKS)/floorplan_faults/check.log
+	@! grep -qx 'exit status 0' $(CHECKS)/floorplan_faults/check.log
+	@grep -q '^FAIL macro orientation' $(CHECKS)/floorplan_faults/check.log
+	@grep -q '^FAIL pin sides' $(CHECKS)/floorplan_faults/check.log
+	@grep -q '^FAIL routing layers' $(CHECKS)/floorplan_faults/check.log
+	@grep -q '^  chain 3 ' $(CHECKS)/floorplan_faults/check.log
+	@echo "the floorplan check fails on the edited layout, as it must"
+
+# scan shift through every chain
+CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MACRO_MODELS = model/macros/sram_fault.sv model/macros/fakeram7_64x256.sv model/macros/fakeram7_64x28.sv \
+  model/macros/fakeregfile_64x64.sv
+
+# The kit models one threshold only, so the L and SL cells are renamed copies, and each primitive is kept once.
+$(CHECKS)/cells/asap7_cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for flavor in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(CELL_MODELS); done \
+	  | awk '/^primitive /{ skip = seen[$$2]++ } !skip { print } /^endprimitive/{ skip = 0 }' > $@
+
+CHAIN_HEADER = awk -F'\t' 'NR > 1 { count++; lengths = lengths separator $$2; inverted = inverted separator $$3; \
+  separator = ", " } END { printf "localparam int CHAINS = %d;\n", count; \
+  printf "localparam int EXPECTED_LENGTH [CHAINS] = '"'"'{%s};\n", lengths; \
+  printf "localparam bit EXPECTED_INVERTED [CHAINS] = '"'"'{%s};\n", inverted }'
+
+SHIFT_INPUTS = $(CHECKS)/floorplan/scan_chains.tsv $(CHECKS)/cells/asap7_cells.v $(CHECK_NETLIST) $(MACRO_MODELS) \
+  scripts/scan_shift_tb.sv
+
+define shift_file_list
+printf '%s\n' +incdir+$(1) $(CHECKS)/cells/asap7_cells.v $(MACRO_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
+  > $(1)/files.f
+endef
+
+check-scan-shift: $(SHIFT_INPUTS)
+	@mkdir -p $(CHECKS)/scan_shift
+	$(CHAIN_HEADER) $(CHECKS)/floorplan/scan_chains.tsv > $(CHECKS)/scan_shift/scan_chains.svh
+	@$(call shift_file_list,$(CHECKS)/scan_shift)
+	-$(call GATE_SIMULATION,$(CHECKS)/scan_shift/files.f,scan_shift_tb) > $(CHECKS)/scan_shift/sim.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS)/scan_shift/sim.log
+	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(CHECKS)/scan_shift/sim.log
+	@grep -qx 'exit status 0' $(CHECKS)/scan_shift/sim.log
+	@grep -qx '16 passed, 0 failed' $(CHECKS)/scan_shift/sim.log
+
+check-scan-shift-faults: $(SHIFT_INPUTS) tests/cases/scan_shift_faults.awk
+	@mkdir -p $(CHECKS)/scan_shift_faults
+	awk -f tests/cases/scan_shift_faults.awk $(CHECKS)/floorplan/scan_chains.tsv | $(CHAIN_HEADER) \
+	  > $(CHECKS)/scan_shift_faults/scan_chains.svh
+	@$(call shift_file_list,$(CHECKS)/scan_shift_faults)
+	-$(call GATE_SIMULATION,$(CHECKS)/scan_shift_faults/files.f,scan_shift_tb) > $(CHECKS)/scan_shift_faults/sim.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS)/scan_shift_faults/sim.log
+	@grep -E '^FAIL chain [34]:' $(CHECKS)/scan_shift_faults/sim.log
+	@! grep -qx 'exit status 0' $(CHECKS)/scan_shift_faults/sim.log
+	@grep -q '^FAIL chain 3:' $(CHECKS)/scan_shift_faults/sim.log
+	@grep -q '^FAIL chain 4:' $(CHECKS)/scan_shift_faults/sim.log
+	@echo "the shift simulation fails on the wrong chain table, as it must"
