@@ -92,3 +92,6 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ordering models, outside CI
+include model/murphi/model.mk
