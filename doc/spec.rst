@@ -437,6 +437,34 @@ The scheduler grants the array slot under these rules.
 
 The outcomes of these rules at the ports are listed in :ref:`interface-meeting`.
 
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models (``make model``) check these rules. The message model takes the requests at the
+ports and their effect on one set of two ways, with two windows that can be adjacent (so a crossing
+line exists) and two modes. It checks that no lookup accepted after an invalidate hits a line that
+the invalidate removes, that a fill on offer when an invalidate is accepted is never written, that
+no line of the old mode hits after a sweep, that a flush ends only when no fill can still validate a
+line, that every lookup gets one delivery in order, and that the cache can always drain. The
+pipeline model follows the slot schedule cycle by cycle, with both valid samples, the registered
+readies, the fill-drop rule and the waits of the sweep, flush and MBIST, and checks data, order,
+slot conflicts and the 69-cycle sweep bound. Neither found a fault in the rules above, and each of
+19 seeded faults was reported.
+
+To finish within five minutes the models leave out start offsets, threads, parity, the enable,
+resets, the APB crossing and the set before set 0, which the testbench covers. The message model
+has a queue of two entries and chooses the replaced way freely. The pipeline model allows at most
+two fills, one invalidate, one mode change, one flush and one MBIST start in a run, has no
+replacement (so no NRU bits), and replaces the liveness proof, which did not finish, by a check
+that the cache reaches idle from any cycle once the requesters stop.
+
+Writing the models settled three points that the rules above depend on. The credit for
+``lkp_ready`` counts a delivery at the same edge, since otherwise five entries cannot sustain one
+lookup per cycle. A dropped fill is never in progress, since a sweep waiting for its write would
+never start. The sweep's first read also waits for the slot of the lookup that carries the strobe,
+and with a fill accepted one cycle before that lookup the last clear comes exactly 69 cycles after
+the strobe's acceptance.
+
 .. _spec-queue:
 
 Result queue
