@@ -835,9 +835,10 @@ The planned size is about 86,000 cells. The first estimate, unit by unit, is low
    * - total
      - about 59,000
 
-The ways parameter stays at 12, the largest accepted value, and nothing is added to reach a size.
-The planned figure is corrected to the trial synthesis count once that count is taken. The trial
-synthesis count is given in the README.
+The trial synthesis at 12 ways gave 46,802 cells, 13,636 of them registers, and placement with scan,
+taps and repair buffers brought the block to 63,328 cells. The ways parameter stays at 12, the largest
+accepted value, and nothing is added to reach a size, so the planned size is corrected from 86,000 to
+about 47,000 synthesized cells.
 
 .. _spec-die:
 
@@ -880,5 +881,7 @@ buffering). The macro areas come from the kit's LEF sizes.
 
 With A the cell area, the core area is (41,200 + A) / 0.62, its width the square root of 1.6 times
 that area and its height the width over 1.6. The first estimate of about 12,000 um2 of standard
-cells gives about 85,800 um2, near 370 x 232 um. The outline is set from the trial synthesis and
-fixed at RTL freeze. The floorplan is described in :ref:`doc-floorplan`.
+cells gives about 85,800 um2, near 370 x 232 um. The trial synthesis with scan flops and taps gave
+about 8,700 um2 of standard cells, and the outline drawn from it is 358.6 x 224.1 um of core
+(80,360 um2, 1.600:1) inside a die of 362.9 x 228.4 um, at 62.1% utilization. The outline is fixed at
+RTL freeze. The floorplan is described in :ref:`doc-floorplan`.
