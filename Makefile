@@ -30,8 +30,8 @@ $(eval $(call stamp,floorplan,$(BUILD)/synth/uopc.v flow/floorplan.tcl $(SETTING
 $(eval $(call stamp,pdn,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,scan,$(BUILD)/2_pdn.odb flow/scan.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/place.tcl flow/channels.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,route,$(BUILD)/5_cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,route,$(BUILD)/5_cts.odb flow/route.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,finish,$(BUILD)/6_route.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(SETTINGS)))
 
 synth: $(BUILD)/synth/uopc.v

@@ -8,6 +8,17 @@ set_dont_use $dont_use
 set_opt_config -area_per_period $area_per_period -close_reachable 1
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# channel mouths
+# Where a data pin channel opens onto the band, its escapes turn into the band beside the way registers,
+# and the first global routes overflowed there. Cells are kept sparse in a strip of the band at each mouth.
+source flow/channels.tcl
+set mouths [channel_mouths $mouth_margin $mouth_depth]
+foreach mouth $mouths {
+  create_blockage -region [lrange $mouth 0 3] -max_density $mouth_density
+}
+puts "[llength $mouths] channel mouths kept at $mouth_density% density"
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The channel blockages only steer global placement: the taps under them fail the legality check.

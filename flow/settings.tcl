@@ -63,5 +63,30 @@ set scan_fanout 24
 # placement
 set place_modes {func mbist}
 set place_density 0.70
+set mouth_depth 12.0
+set mouth_margin 6.0
+set mouth_density 25
 set setup_margin 10
 set area_per_period 20
+
+# clock tree
+set tree_modes {func mbist shift}
+set clock_wire_layer M5
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 45
+set clock_cluster_size 24
+set hold_margin 15
+
+# routing
+set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+# The last tracks over the adjusted capacity lie where the two inner data channels open onto the band, and
+# every such gcell edge still has free tracks.
+set route_overflow_limit 10
+set route_setup_margin 5
+# Hold at FF lost about 14 ps from the repaired global routes to the extracted detailed routes.
+set route_hold_margin 25
+set route_time_limit 4800
+set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}

@@ -86,3 +86,19 @@ check-scan-shift-faults: $(SHIFT_INPUTS) tests/cases/scan_shift_faults.awk
 	@grep -q '^FAIL chain 3:' $(CHECKS)/scan_shift_faults/sim.log
 	@grep -q '^FAIL chain 4:' $(CHECKS)/scan_shift_faults/sim.log
 	@echo "the shift simulation fails on the wrong chain table, as it must"
+
+# routed layout against the CI gate
+.PHONY: check-route check-route-faults
+check-route:
+	python3 scripts/check_route.py $(BUILD) signoff/pending
+
+check-route-faults: tests/cases/route_faults.sed
+	@mkdir -p $(CHECKS)/route_faults
+	sed -f tests/cases/route_faults.sed $(BUILD)/6_route.log > $(CHECKS)/route_faults/6_route.log
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(CHECKS)/route_faults/6_route_drc.rpt
+	-python3 scripts/check_route.py $(CHECKS)/route_faults signoff/pending > $(CHECKS)/route_faults/check.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS)/route_faults/check.log
+	@grep -q '^FAIL route-hold-func_ff' $(CHECKS)/route_faults/check.log
+	@grep -q '^FAIL route-drc' $(CHECKS)/route_faults/check.log
+	@grep -qx 'exit status 1' $(CHECKS)/route_faults/check.log
+	@echo "the route gate fails on the edited log and marker, as it must"

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+export BUILD=${BUILD:-build/uopc}
 passed=0
 failed=0
 failures=""
@@ -25,14 +26,16 @@ step() {
 }
 
 step function signoff run signoff/uopc.toml -j "$threads" --out build/ci/function --only lock,design,bench,mutants
-step flow make place THREADS="$threads"
-step early signoff run signoff/uopc.toml -j "$threads" --out build/ci/early --early build/uopc/4_place.def
-step eqcheck make eqcheck
-step eqcheck-faults make eqcheck-faults
+step flow make all THREADS="$threads"
+step early signoff run signoff/uopc.toml -j "$threads" --out build/ci/early --early "$BUILD/4_place.def"
+step equivalence make equivalence
+step equivalence-faults make equivalence-faults
 step floorplan make check-floorplan
 step floorplan-faults make check-floorplan-faults
 step scan-shift make check-scan-shift
 step scan-shift-faults make check-scan-shift-faults
+step route make check-route
+step route-faults make check-route-faults
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -44,3 +44,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from pclk flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["inv_addr[0]", "inv_addr[1]", "inv_addr[2]", "inv_addr[3]", "inv_addr[4]"]
+reason = "an invalidate names a whole 32-byte window, so the byte offset is ignored"
+
+# crossings between clk and pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset pin, synchronized in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage"]
+reason = "the register-file reset pin, synchronized in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.out_of_reset"]
+reason = "the core's out-of-reset flop, synchronized into pclk so that commands to a core in reset end with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.request", "u_command.acknowledge", "u_regfile.enable_pclk", "u_command.u_sync_enable.q"]
+reason = "four-phase command handshake and the enable bit, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.command"]
+to = ["u_command.command_held"]
+reason = "the command code is held while the request is high and is taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.status_copy", "u_command.fail_copy", "u_command.cycles_copy", "u_command.lookups_copy", "u_command.hits_copy", "u_command.fills_copy", "u_command.invalidates_copy", "u_command.revalidations_copy", "u_command.parity_errors_copy"]
+to = ["u_regfile.apb_prdata"]
+gated_by = ["u_regfile.u_sync_core.q"]
+reason = "snapshot words change only while a snapshot command holds the APB bus or the core is in reset, and are read only while the core is seen out of reset"

@@ -1,0 +1,106 @@
+set stage_corners {ss ff}
+source flow/libraries.tcl
+read_db $build/4_place.odb
+read_modes $tree_modes
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_opt_config -area_per_period $area_per_period -close_reachable 1
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro clock buffers
+# Each macro gets its own clock buffer beside its clock pins, at the top of the pin channel, so that the pins
+# are sinks of the register tree behind a short wire. A bare wire from the band to a pin up to 95 um away
+# would break the clock slew limit and skew the macros' 50 ps hold.
+set clock_net [[$block findBTerm clk] getNet]
+set pin_buffer [$db findMaster $macro_clock_buffer]
+set macro_pins 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "macro [$inst getName] has no pin on the clock net"
+  }
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $pin_buffer clock_pin_buffer_$name]
+  set net [odb::dbNet_create $block clock_pin_$name]
+  $net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr macro_pins
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
+  set macro_box [$inst getBBox]
+  set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$pin_x + $outward * round(($macro_halo + 0.5) * $dbu) - ($outward < 0 ? [$pin_buffer getWidth] : 0)}]
+  set y [expr {$pin_y - [$pin_buffer getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+}
+global_connect
+puts "$macro_pins macro clock pins behind [llength [get_cells clock_pin_buffer_*]] clock buffers"
+detailed_placement
+
+# clock trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again on the tree.
+set ::clock_tree_built 1
+foreach mode $tree_modes {
+  read_sdc -mode $mode constraints/uopc_$mode.sdc
+}
+detailed_placement
+
+# repair at both corners
+estimate_parasitics -placement
+report_clock_skew
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+foreach mode $tree_modes {
+  foreach corner $stage_corners {
+    puts "scene ${mode}_$corner: setup [format %.1f [sta::worst_slack -scene ${mode}_$corner -max]] hold [format %.1f [sta::worst_slack -scene ${mode}_$corner -min]]"
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew > $build/5_cts_skew.rpt
+set latency [open $build/5_cts_latency.rpt w]
+foreach corner $stage_corners {
+  with_output_to_variable text {report_clock_latency -scenes func_$corner}
+  puts $latency "func_$corner\n$text"
+}
+close $latency
+
+source flow/macro_clock.tcl
+report_macro_clock $build/5_cts_macro_clock.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/5_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $build/5_cts_hold_paths.rpt
+report_design_area
+write_db $build/5_cts.odb
+write_def $build/5_cts.def

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Holds the routed layout to the CI gate: a finished detailed route, no router DRC marker, and no
+negative setup or hold slack in any mode and corner, unless signoff/pending lists it."""
+import re
+import sys
+from pathlib import Path
+
+build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/uopc")
+pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending")
+log = build / "6_route.log"
+drc = build / "6_route_drc.rpt"
+
+pending = set()
+if pending_file.exists():
+    for line in pending_file.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            pending.add(line.split()[0])
+
+failures = 0
+
+
+def judge(name, good, figure):
+    global failures
+    if good:
+        print(f"PASS {name}: {figure}")
+    elif name in pending:
+        print(f"OPEN {name}: {figure} (listed in {pending_file})")
+    else:
+        print(f"FAIL {name}: {figure}")
+        failures += 1
+
+
+if not log.exists() or not drc.exists():
+    print(f"FAIL missing {log} or {drc}")
+    sys.exit(2)
+
+text = log.read_text()
+judge("route-finished", "Complete detail routing" in text, "detailed route completed" if "Complete detail routing" in text else "no completion line")
+
+markers = len(re.findall(r"^\s*violation type", drc.read_text(), re.M))
+judge("route-drc", markers == 0, f"{markers} markers")
+
+scenes = re.findall(r"^routed (\S+): setup (-?[0-9.]+) hold (-?[0-9.]+)$", text, re.M)
+if len(scenes) < 6:
+    print(f"FAIL route-slack: {len(scenes)} scenes reported, 6 expected")
+    sys.exit(2)
+for scene, setup, hold in scenes:
+    judge(f"route-setup-{scene}", float(setup) >= 0, f"{setup} ps")
+    judge(f"route-hold-{scene}", float(hold) >= 0, f"{hold} ps")
+
+sys.exit(1 if failures else 0)
