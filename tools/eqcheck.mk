@@ -1,6 +1,6 @@
 # Synthesis must write its stages (synthesize -stages) into EQCHECK_STAGES. Without them eqcheck used up its budget
 # before it could relate the registers of the netlist to those of the RTL.
-EQCHECK_NETLIST ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v)))
+EQCHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/uopc.v) $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v))))
 EQCHECK_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_DIR ?= build/checks/eqcheck
 EQCHECK_THREADS ?= 4
@@ -10,7 +10,7 @@ EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/as
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
   $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: eqcheck eqcheck-faults
+.PHONY: equivalence equivalence-faults
 
 # $(call eqcheck_run,FOLDER,NETLIST_FILTER)
 # The chains are stitched in layout and the RTL ties scan_out low, so scan_out leaves the reference and a copy of
@@ -35,12 +35,12 @@ sed -e "s|@LIBERTY@|$(subst ' ','$(comma) ',$(patsubst %,'%',$(realpath $(EQCHEC
 endef
 comma := ,
 
-eqcheck:
+equivalence:
 	$(call eqcheck_run,$(EQCHECK_DIR),cat)
 	@grep -qx 'exit status 0' $(EQCHECK_DIR)/eqcheck.out
 
 # Only a proven difference counts here; no answer (2) or a refused input (3 to 5) fails this target too.
-eqcheck-faults: tests/cases/eqcheck_faults.sed
-	$(call eqcheck_run,$(EQCHECK_DIR)_faults,sed -f tests/cases/eqcheck_faults.sed)
+equivalence-faults: tests/cases/equivalence_faults.sed
+	$(call eqcheck_run,$(EQCHECK_DIR)_faults,sed -f tests/cases/equivalence_faults.sed)
 	@grep -qx 'exit status 1' $(EQCHECK_DIR)_faults/eqcheck.out
 	@echo "eqcheck finds the difference in the edited netlist, as it must"
