@@ -13,7 +13,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route finish pictures clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco finish pictures clean FORCE
 all: finish
 
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds the hashes of the
@@ -32,7 +32,8 @@ $(eval $(call stamp,scan,$(BUILD)/2_pdn.odb flow/scan.tcl $(SETTINGS) $(CONSTRAI
 $(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/place.tcl flow/channels.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,route,$(BUILD)/5_cts.odb flow/route.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,finish,$(BUILD)/6_route.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(SETTINGS)))
+$(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,finish,$(BUILD)/6_eco.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(SETTINGS)))
 
 synth: $(BUILD)/synth/uopc.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -41,6 +42,7 @@ scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final/uopc.gds
 
 $(BUILD)/synth/uopc.v: $(STAMPS)/synth.inputs
@@ -65,7 +67,10 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.inputs
 $(BUILD)/6_route.odb: $(STAMPS)/route.inputs
 	$(LAYOUT) -log $(BUILD)/6_route.log flow/route.tcl > /dev/null
 
-# The final DEF and netlist come from the routed database, the GDS from the DEF and the kit's cell layouts.
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.inputs
+	$(LAYOUT) -log $(BUILD)/6_eco.log flow/eco.tcl > /dev/null
+
+# The final DEF and netlist come from the database after the ECO, the GDS from the DEF and the kit's cell layouts.
 $(BUILD)/final/uopc.gds: $(STAMPS)/finish.inputs
 	@mkdir -p $(BUILD)/final
 	$(LAYOUT) -log $(BUILD)/7_finish.log flow/finish.tcl > /dev/null

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 set final $build/final
 file mkdir $final

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Holds the routed layout to the CI gate: a finished detailed route, no router DRC marker, and no
-negative setup or hold slack in any mode and corner, unless signoff/pending lists it."""
+"""Holds the routed layout after the ECO to the CI gate: a finished detailed route, no router DRC marker, no
+negative setup or hold slack in any mode and corner, and no pin over its slew limit at the slow corner of any
+mode, unless signoff/pending lists it."""
 import re
 import sys
 from pathlib import Path
 
 build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/uopc")
 pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending")
-log = build / "6_route.log"
-drc = build / "6_route_drc.rpt"
+log = build / "6_eco.log"
+drc = build / "6_eco_drc.rpt"
 
 pending = set()
 if pending_file.exists():
@@ -40,12 +41,19 @@ judge("route-finished", "Complete detail routing" in text, "detailed route compl
 markers = len(re.findall(r"^\s*violation type", drc.read_text(), re.M))
 judge("route-drc", markers == 0, f"{markers} markers")
 
-scenes = re.findall(r"^routed (\S+): setup (-?[0-9.]+) hold (-?[0-9.]+)$", text, re.M)
+scenes = re.findall(r"^eco (\S+): setup (-?[0-9.]+) hold (-?[0-9.]+)$", text, re.M)
 if len(scenes) < 6:
     print(f"FAIL route-slack: {len(scenes)} scenes reported, 6 expected")
     sys.exit(2)
 for scene, setup, hold in scenes:
     judge(f"route-setup-{scene}", float(setup) >= 0, f"{setup} ps")
     judge(f"route-hold-{scene}", float(hold) >= 0, f"{hold} ps")
+
+slews = re.findall(r"^eco slew (\S+): worst ([0-9.]+) ps at (\S+), limit ([0-9.]+) ps, ([0-9]+) pins over$", text, re.M)
+if len(slews) < 3:
+    print(f"FAIL route-slew: {len(slews)} modes reported, 3 expected")
+    sys.exit(2)
+for scene, worst, pin, limit, over in slews:
+    judge(f"route-slew-{scene}", int(over) == 0, f"{over} pins over {limit} ps, worst {worst} ps at {pin}")
 
 sys.exit(1 if failures else 0)

@@ -94,11 +94,12 @@ check-route:
 
 check-route-faults: tests/cases/route_faults.sed
 	@mkdir -p $(CHECKS)/route_faults
-	sed -f tests/cases/route_faults.sed $(BUILD)/6_route.log > $(CHECKS)/route_faults/6_route.log
-	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(CHECKS)/route_faults/6_route_drc.rpt
+	sed -f tests/cases/route_faults.sed $(BUILD)/6_eco.log > $(CHECKS)/route_faults/6_eco.log
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(CHECKS)/route_faults/6_eco_drc.rpt
 	-python3 scripts/check_route.py $(CHECKS)/route_faults signoff/pending > $(CHECKS)/route_faults/check.log 2>&1; \
 	  echo "exit status $$?" >> $(CHECKS)/route_faults/check.log
 	@grep -q '^FAIL route-hold-func_ff' $(CHECKS)/route_faults/check.log
 	@grep -q '^FAIL route-drc' $(CHECKS)/route_faults/check.log
+	@grep -q '^FAIL route-slew-shift_ss' $(CHECKS)/route_faults/check.log
 	@grep -qx 'exit status 1' $(CHECKS)/route_faults/check.log
 	@echo "the route gate fails on the edited log and marker, as it must"

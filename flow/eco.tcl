@@ -1,0 +1,190 @@
+set stage_corners {ss ff}
+source flow/libraries.tcl
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_modes $tree_modes
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_opt_config -area_per_period $area_per_period -close_reachable 1
+
+proc report_scenes {label} {
+  global tree_modes stage_corners
+  foreach mode $tree_modes {
+    foreach corner $stage_corners {
+      set scene ${mode}_$corner
+      puts [format "%s %s: setup %.1f hold %.1f" $label $scene [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
+    }
+  }
+  report_tns
+}
+
+# Every mode holds scan_en by case analysis, so no slew reaches its tree and earlier repairs passed it by.
+# The repair and the slew check run with the level taken off, and timing is reported with it put back.
+proc free_scan_enable {} {
+  global tree_modes scan_enable_levels
+  foreach mode $tree_modes {
+    set_mode $mode
+    set level [sta::pin_case_logic_value [sta::find_pin scan_en]]
+    if {$level ne "X"} {
+      dict set scan_enable_levels $mode $level
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc hold_scan_enable {} {
+  global scan_enable_levels
+  dict for {mode level} $scan_enable_levels {
+    set_mode $mode
+    set_case_analysis $level [get_ports scan_en]
+  }
+}
+
+proc instance_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# worst slew and pins over the limit at the slow corner of each mode
+proc check_slew {label path} {
+  global tree_modes
+  set report [open $path w]
+  foreach mode $tree_modes {
+    set scene ${mode}_ss
+    with_output_to_variable worst {report_check_types -max_slew -scenes $scene -digits 1}
+    with_output_to_variable violators {report_check_types -max_slew -violators -scenes $scene -digits 1}
+    if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $worst -> pin limit slew]} {
+      error "no slew check at $scene"
+    }
+    set over [regexp -all -line {\(VIOLATED\)$} $violators]
+    puts [format "%s slew %s: worst %.1f ps at %s, limit %.1f ps, %d pins over" $label $scene $slew $pin $limit $over]
+    puts $report "$scene\n$worst\n$violators"
+  }
+  close $report
+}
+
+set block [ord::get_db_block]
+set scan_enable_levels [dict create]
+
+# slew before the change
+free_scan_enable
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+check_slew "routed" $build/6_eco_routed_slew.rpt
+
+# cells before the change
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [instance_state $inst] [signal_nets $inst]]
+}
+
+# repair on global routes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# Global-route estimates read the worst slews on the enable tree about 12 % below the extracted ones, so
+# the repair keeps a fifth of each limit in hand.
+repair_design -slew_margin 20
+hold_scan_enable
+
+# Cells that the repair left alone are locked while the placer legalises, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [instance_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every net on a cell that was added, resized, moved or removed loses its wires and is routed again.
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [instance_state $inst]} {
+    incr changed
+  } else {
+    dict unset before $name
+    continue
+  }
+  foreach net [signal_nets $inst] {
+    dict set touched $net 1
+  }
+  dict unset before $name
+}
+dict for {name state} $before {
+  foreach net [lindex $state 1] {
+    dict set touched $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco cells: $added added, $changed resized or moved, [dict size $before] removed, wires of $destroyed nets destroyed"
+
+# incremental global route
+file delete $build/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
+set overflow 0
+if {[file exists $build/6_eco_congestion.rpt]} {
+  set congestion [open $build/6_eco_congestion.rpt]
+  foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} [read $congestion]] {
+    incr overflow $tracks
+  }
+  close $congestion
+}
+puts "global route overflow after eco: $overflow tracks"
+if {$overflow > $route_overflow_limit} {
+  error "global route overflows by $overflow tracks after the eco, detailed routing not started"
+}
+
+# detailed route
+detailed_route -output_drc $build/6_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+check_antennas -report_file $build/6_eco_antenna.rpt
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_scenes "eco"
+source flow/macro_clock.tcl
+report_macro_clock $build/6_eco_macro_clock.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/6_eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $build/6_eco_hold_paths.rpt
+free_scan_enable
+check_slew "eco" $build/6_eco_slew.rpt
+report_design_area
+write_db $build/6_eco.odb
+write_def $build/6_eco.def
