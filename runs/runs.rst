@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slacks are in ps at SS (hold at FF), from the
+flow's own reports unless the row names a sign-off run. Overflow is in global-route tracks after repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 10 10 12 8 18
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`01_place_band`, region over the band
+     - placement
+     - not kept
+     -
+     -
+     - 30% of die congested (estimate)
+     -
+     -
+   * - :doc:`01_place_band`, sparse channels
+     - placement
+     - +10.9
+     - 0
+     -
+     -
+     -
+     - 50,875
+   * - :doc:`02_mbist_compare`, trial global route
+     - global route
+     - -21.8
+     - -100
+     -
+     - 1,949
+     -
+     -
+   * - :doc:`03_scan_links`
+     - placement
+     - +31.8
+     - 0
+     -
+     -
+     -
+     - 50,912
+   * - :doc:`04_route_congestion`, first route after the tree
+     - global route
+     - -37.5
+     -
+     - -15.0
+     - 1,603
+     -
+     -
+   * - :doc:`05_first_route`
+     - detailed route
+     - +45.8
+     - 0
+     - +4.6
+     - 9
+     - 0
+     - 52,180
+   * - :doc:`06_signoff_full1`, whole sign-off
+     - sign-off
+     - met
+     - 0
+     - met
+     -
+     - 0
+     - 52,180
+   * - :doc:`07_eco_slew`, ECO and sign-off ``eco1``
+     - ECO, sign-off slack, electrical, routing
+     - +46.0
+     - 0
+     - +7.3
+     - 4
+     - 0
+     - 52,180
