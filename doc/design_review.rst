@@ -70,7 +70,9 @@ run that covers it. Tests are named by their testbench run.
      - high
      - Every macro clock pin is a sink of the register tree from the start, through a clock buffer
        in its pin channel, balanced with the band's registers. Hold repair is budgeted.
-     - clock tree run (slew and latency at every macro clock pin), FF hold in sign-off
+     - clock tree run: on the routed layout every macro clock pin lies within 16.6 ps (SS) and
+       14.5 ps (FF) of the mean register arrival, with a largest pin slew of 29.8 ps at SS; FF
+       hold met in sign-off (+7.3 ps)
    * - R7
      - ``rst_n`` falls just after E5. ``lkp_ready``, a flop with synchronous reset, stays high until
        E6, and a lookup is accepted there into logic that the reset is already clearing.
