@@ -100,3 +100,10 @@ ci:
 
 # ordering models, outside CI
 include model/murphi/model.mk
+
+# the whole sign-off: the layout from a clean checkout, the own checks, then the sign-off command, whose
+# verdict decides; the own checks run first so that their reports exist whatever the verdict
+.PHONY: signoff
+signoff: all
+	$(MAKE) check-floorplan check-scan-shift check-route equivalence
+	signoff run signoff/uopc.toml -j $(THREADS)
