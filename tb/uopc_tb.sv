@@ -1120,6 +1120,12 @@ module uopc_tb;
     end
   endtask
 
+  task automatic check_snapshot_zero(string what);
+    for (logic [11:0] addr = REG_MBIST_STATUS; addr <= REG_PARITY_ERRORS; addr += 4) begin
+      check_register(addr, 32'h0, what);
+    end
+  endtask
+
   task automatic check_counters(string where);
     drain();
     command(CMD_SNAPSHOT);
@@ -1626,10 +1632,9 @@ module uopc_tb;
     if (data !== 32'h2) begin
       fail($sformatf("STATUS %h after reset", data));
     end
+    check_snapshot_zero("snapshot register after reset, before a snapshot");
     command(CMD_SNAPSHOT);
-    for (logic [11:0] addr = REG_MBIST_STATUS; addr <= REG_PARITY_ERRORS; addr += 4) begin
-      check_register(addr, 32'h0, "snapshot register after reset");
-    end
+    check_snapshot_zero("snapshot register after reset");
     check_register(REG_CMD, 32'h0, "CMD reads zero");
     foreach (unmapped[i]) begin
       logic [11:0] bad = unmapped[i];
@@ -2133,8 +2138,7 @@ module uopc_tb;
       cycles(200);
       traffic_on = 0;
       if (i > 0) begin
-        check_register(REG_LOOKUPS, 32'h0, "LOOKUPS after a core reset, before a snapshot");
-        check_register(REG_MBIST_STATUS, 32'h0, "MBIST_STATUS after a core reset, before a snapshot");
+        check_snapshot_zero("snapshot register after a core reset, before a snapshot");
       end
       check_counters("after a core reset");
     end
@@ -2315,6 +2319,57 @@ module uopc_tb;
       random_phase_traffic(200);
       check_counters("after a register-file reset during a command");
     end
+
+    // A flush waiting for a sweep is abandoned by a register-file reset, and a second flush then waits
+    // for a sweep in the same way. The core must not acknowledge the first, because a stale acknowledge
+    // would end the second handshake before that flush is done.
+    sweep_figure_skip = 1;
+    for (int round = 0; round < 2; round++) begin
+      logic [MODE_BITS-1:0] mode = pool_mode[round];
+      fill_request_t line = make_line(window_addr(TAG_BITS'({$urandom, $urandom}), 7, 0), mode, 3, 3'b101);
+      int strobe_id;
+      int waited = 0;
+      fill_and_settle(line);
+      drain();
+      @(posedge clk);
+      model.open_flush_window();
+      strobe_id = send_lookup(lookup_of(line.addr, mode, 0, 1));
+      wait_lookup_accepted(strobe_id);
+      if (round == 0) begin
+        fork
+          apb_write(REG_CMD, CMD_FLUSH, slverr, aborted);
+          begin
+            @(apb_setup_event);
+            #1.5;
+            if (!sweep_active || edge_now - sweep_start > 25) begin
+              fail("register-file reset too late in the sweep to find the flush waiting");
+            end
+            apb_reset_pulse(apb_reset_ns);
+          end
+        join
+        if (!aborted) begin
+          fail("flush write completed across a register-file reset");
+        end
+        if (!presetn) begin
+          @(posedge presetn);
+        end
+        check_register(REG_CTRL, 32'h1, "CTRL after a register-file reset during a flush");
+      end else begin
+        command(CMD_FLUSH);
+      end
+      @(posedge clk);
+      drain();
+      while (!ports_free()) begin
+        @(posedge clk);
+        if (++waited > 1000) begin
+          fail("request ports never returned after a flush during a sweep");
+          finish_run();
+        end
+      end
+      model.close_flush_window();
+      expect_probe(lookup_of(line.addr, mode), 0, "line of the new mode after a flush during its sweep");
+    end
+    sweep_figure_skip = 0;
   endtask
 
   // both resets together at minimum length, mid-traffic and during commands
