@@ -34,3 +34,7 @@ resized cells, reroutes the touched nets incrementally and fills the rows again.
 The ECO added 26 buffers, resized 89 cells and rerouted 138 nets, with 4 tracks of global-route overflow.
 ``eco1`` ran ``slack``, ``electrical`` and ``routing`` only; every item passed. The fix belongs upstream,
 in placement and routing repair with scan_en free, which would rerun the whole flow.
+
+``eco2`` then ran the layout, deck and drop checks on the ECO layout: structure, crossings, equivalence,
+LVS, DRC (171 of 851 windows), placement, grid and macros passed, the workload's power read 312 mW with
+the stated macro power (an estimate), and the static drop was unchanged (VDD 15.2%, VSS 16.7%).

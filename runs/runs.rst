@@ -15,7 +15,7 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - Hold
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Area of cells and macros (um2)
    * - :doc:`01_place_band`, region over the band
      - placement
      - not kept
@@ -80,3 +80,11 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 4
      - 0
      - 52,180
+   * - :doc:`07_eco_slew`, sign-off ``eco2``
+     - sign-off layout, deck and drop checks
+     -
+     -
+     -
+     -
+     - 0
+     - 51,942 (sign-off: 10,733 of cells without fill and taps)
