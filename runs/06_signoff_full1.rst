@@ -2,7 +2,9 @@ First whole sign-off run
 ========================
 
 ``signoff run signoff/uopc.toml`` (run ``full1``, 6 cores) judged the first routed layout, before the ECO
-stage existed, in the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF. It ended in SIGNOFF FAIL.
+stage existed, in the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF. It was stopped after 116 minutes, with no verdict, while its timing audits
+(``sdc``, ``constrained``, ``exceptions`` and ``clocks``) were still tracing paths between ``clk`` and
+``pclk``. Gate-level simulation, the RTL comparison, the goals and the record were not reached.
 
 ::
 
