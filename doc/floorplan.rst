@@ -90,10 +90,19 @@ Routing and power
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
-The grid has rails on M1 and M2 and M5 straps over the band and over each macro, which tap the
-macros' M4 supply pins. An M8 and M9 mesh above them is fed at its M9 straps, which are the block's
-supply pins. The static IR drop limit is 3% on each rail. The macros carry no power model, and the
-grid is sized for these full-load estimates.
+The grid has rails on M1 and M2 and M5 straps of 0.12 um at a 5.4 um pitch for each net, which run
+over the band and over the data macros and tap the macros' M4 supply pins. The tag and length macros
+draw several milliamperes each through a small face, so each has straps of its own, 0.216 um wide at a
+2.16 um pitch. The M8 mesh has straps of 1.6 um at a 5.4 um pitch and the M9 mesh at 10.8 um, and the
+M9 straps are the block's supply pins. Every M5 strap is stacked to each M8 strap of its net that
+crosses it. The stacks are at most two cuts wide, and those of the band straps one cut tall, to keep M6
+and M7 tracks free. The M8 mesh is aligned to the tag macros, because the band straps stop where the
+band macros' own straps begin, and an end under the edge of an M8 strap would get a partial stack that
+breaks the M5 rules. ``flow/pdn.tcl`` stops if any such end lies within 0.05 um of an M8 strap.
+
+The static IR drop limit is 3% on each rail. The macros carry no power model, and the grid is sized
+for these full-load estimates. Sign-off adds each macro's Liberty internal power to them, which on the
+workload more than doubles the macros' share, and the drop is judged with both.
 
 .. list-table::
    :header-rows: 1

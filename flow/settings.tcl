@@ -51,7 +51,11 @@ set rail_width 0.018
 set band_strap_width 0.12
 set band_strap_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 5.4
+set top_mesh_pitch 10.8
+set macro_strap_width 0.216
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.54
 
 # scan
 set scan_chains 16
@@ -82,9 +86,9 @@ set hold_margin 15
 
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
-# The last tracks over the adjusted capacity lie where the two inner data channels open onto the band, and
-# every such gcell edge still has free tracks.
-set route_overflow_limit 10
+# The last tracks over the adjusted capacity lie where the inner data channels open onto the band and beside
+# the length macros, one or two on each gcell edge, and every such edge still has free tracks.
+set route_overflow_limit 15
 set route_setup_margin 5
 # Hold at FF lost about 14 ps from the repaired global routes to the extracted detailed routes.
 set route_hold_margin 25

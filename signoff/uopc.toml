@@ -1,11 +1,19 @@
 include = "signoff/uopc.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
+
+[vars]
+build = "build/uopc"
 
 [files]
-synth = "build/uopc/synth/uopc.v"
-def = "build/uopc/final/uopc.def"
-gds = "build/uopc/final/uopc.gds"
+synth = "$build/synth/uopc.v"
+def = "$build/final/uopc.def"
+gds = "$build/final/uopc.gds"
+
+# full load is the workload's sustained window of back-to-back hits
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # the kit ships no usable model of these macros
 [[macro]]
