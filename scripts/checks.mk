@@ -5,7 +5,7 @@ CHECK_SCAN_DEF ?= $(BUILD)/3_scan.def
 CHECK_NETLIST ?= $(BUILD)/4_place.v
 
 .PHONY: checks check-floorplan check-floorplan-faults check-scan-shift check-scan-shift-faults
-checks: check-floorplan check-scan-shift
+checks: check-floorplan check-scan-shift check-four-state check-slvt-share
 
 # floorplan, pins, layers and scan chains
 FLOORPLAN_CHECK = BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=flow/settings.tcl SCAN_DEF=$(CHECK_SCAN_DEF) \
@@ -103,3 +103,55 @@ check-route-faults: tests/cases/route_faults.sed
 	@grep -q '^FAIL route-slew-shift_ss' $(CHECKS)/route_faults/check.log
 	@grep -qx 'exit status 1' $(CHECKS)/route_faults/check.log
 	@echo "the route gate fails on the edited log and marker, as it must"
+
+# no control output unknown after reset, simulated in four states from an unknown start
+FOUR_STATE_NETLIST ?= $(BUILD)/final/uopc.v
+FOUR_STATE_INPUTS = $(CHECKS)/cells/asap7_cells.v $(MACRO_MODELS) scripts/four_state_tb.sv
+
+define four_state_file_list
+printf '%s\n' $(CHECKS)/cells/asap7_cells.v $(MACRO_MODELS) $(2) scripts/four_state_tb.sv > $(1)/files.f
+endef
+
+.PHONY: check-four-state check-four-state-faults
+check-four-state: $(FOUR_STATE_NETLIST) $(FOUR_STATE_INPUTS)
+	@mkdir -p $(CHECKS)/four_state
+	@$(call four_state_file_list,$(CHECKS)/four_state,$(FOUR_STATE_NETLIST))
+	-$(call GATE_SIMULATION,$(CHECKS)/four_state/files.f,four_state_tb) > $(CHECKS)/four_state/sim.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS)/four_state/sim.log
+	@grep -E '^(PASS|FAIL|[a-z_]+ known from)' $(CHECKS)/four_state/sim.log
+	@grep -qx 'exit status 0' $(CHECKS)/four_state/sim.log
+	@! grep -q '^FAIL' $(CHECKS)/four_state/sim.log
+	@grep -q '^PASS four-state' $(CHECKS)/four_state/sim.log
+
+# The fault leaves the D input of the flop behind inv_ready open, so the port is unknown once the
+# reset gate opens.
+check-four-state-faults: $(FOUR_STATE_NETLIST) $(FOUR_STATE_INPUTS) tests/cases/four_state_faults.sed
+	@mkdir -p $(CHECKS)/four_state_faults
+	sed -f tests/cases/four_state_faults.sed $(FOUR_STATE_NETLIST) > $(CHECKS)/four_state_faults/uopc.v
+	@! cmp -s $(FOUR_STATE_NETLIST) $(CHECKS)/four_state_faults/uopc.v
+	@$(call four_state_file_list,$(CHECKS)/four_state_faults,$(CHECKS)/four_state_faults/uopc.v)
+	-$(call GATE_SIMULATION,$(CHECKS)/four_state_faults/files.f,four_state_tb) \
+	  > $(CHECKS)/four_state_faults/sim.log 2>&1; echo "exit status $$?" >> $(CHECKS)/four_state_faults/sim.log
+	@grep -E '^(PASS|FAIL)' $(CHECKS)/four_state_faults/sim.log
+	@! grep -qx 'exit status 0' $(CHECKS)/four_state_faults/sim.log
+	@grep -q '^FAIL inv_ready unknown' $(CHECKS)/four_state_faults/sim.log
+	@grep -q '^FAIL four-state' $(CHECKS)/four_state_faults/sim.log
+	@echo "the four-state simulation fails on the netlist with an open ready flop, as it must"
+
+# share of SLVT among the logic cells of the final layout
+SLVT_DEF ?= $(BUILD)/final/uopc.def
+
+.PHONY: check-slvt-share check-slvt-share-faults
+check-slvt-share: $(SLVT_DEF) scripts/slvt_share.py
+	python3 scripts/slvt_share.py $(SLVT_DEF)
+
+check-slvt-share-faults: $(SLVT_DEF) scripts/slvt_share.py tests/cases/slvt_share_faults.sed
+	@mkdir -p $(CHECKS)/slvt_share_faults
+	sed -f tests/cases/slvt_share_faults.sed $(SLVT_DEF) > $(CHECKS)/slvt_share_faults/layout.def
+	-python3 scripts/slvt_share.py $(CHECKS)/slvt_share_faults/layout.def > $(CHECKS)/slvt_share_faults/check.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS)/slvt_share_faults/check.log
+	@cat $(CHECKS)/slvt_share_faults/check.log
+	@grep -qx 'exit status 1' $(CHECKS)/slvt_share_faults/check.log
+	@grep -q '^FAIL slvt-share: [0-9.]*% of [0-9]* logic cells are SLVT' $(CHECKS)/slvt_share_faults/check.log
+	@echo "the SLVT share check fails on the layout with SLVT inverters and buffers, as it must"
+

@@ -25,7 +25,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/uopc.toml -j "$threads" --out build/ci/function --only lock,design,bench,mutants
+step function signoff run signoff/uopc.toml -j "$threads" --out build/ci/function --only lock,design,bench,coverage,mutants
 step flow make all THREADS="$threads"
 step early signoff run signoff/uopc.toml -j "$threads" --out build/ci/early --early "$BUILD/4_place.def"
 step equivalence make equivalence
@@ -36,6 +36,10 @@ step scan-shift make check-scan-shift
 step scan-shift-faults make check-scan-shift-faults
 step route make check-route
 step route-faults make check-route-faults
+step four-state make check-four-state
+step four-state-faults make check-four-state-faults
+step slvt-share make check-slvt-share
+step slvt-share-faults make check-slvt-share-faults
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
