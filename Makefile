@@ -13,8 +13,8 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish pictures clean FORCE
-all: finish
+.PHONY: all synth floorplan pdn scan place cts route eco finish views pictures clean FORCE
+all: finish views
 
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds the hashes of the
 # inputs and is rewritten only when they differ.
@@ -34,6 +34,7 @@ $(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/macro_clock.tcl $
 $(eval $(call stamp,route,$(BUILD)/5_cts.odb flow/route.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,finish,$(BUILD)/6_eco.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(SETTINGS)))
+$(eval $(call stamp,views,$(BUILD)/6_eco.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 synth: $(BUILD)/synth/uopc.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -44,6 +45,8 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final/uopc.gds
+VIEWS := $(addprefix $(BUILD)/views/uopc,.v .lef .pins .spef .sdc _ss.lib _ff.lib)
+views: $(VIEWS)
 
 $(BUILD)/synth/uopc.v: $(STAMPS)/synth.inputs
 	@mkdir -p $(BUILD)/synth
@@ -78,6 +81,14 @@ $(BUILD)/final/uopc.gds: $(STAMPS)/finish.inputs
 	DEF=$(BUILD)/final/uopc.def IMAGE=$(BUILD)/final/uopc.png RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
+# hand-off views: netlist, abstract, pin order, parasitics and constraints in one call, then one call for each
+# corner's timing model, so that no model is written with another corner's Liberty loaded
+$(VIEWS) &: $(STAMPS)/views.inputs
+	@mkdir -p $(BUILD)/views
+	$(LAYOUT) -log $(BUILD)/8_views.log flow/views.tcl > /dev/null
+	CORNER=ss $(LAYOUT) -log $(BUILD)/8_views_ss.log flow/views.tcl > /dev/null
+	CORNER=ff $(LAYOUT) -log $(BUILD)/8_views_ff.log flow/views.tcl > /dev/null
+
 # pictures of each saved layout, drawn from its DEF
 pictures: $(patsubst %.def,%.png,$(wildcard $(BUILD)/[0-9]_*.def))
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
@@ -105,5 +116,5 @@ include model/murphi/model.mk
 # verdict decides; the own checks run first so that their reports exist whatever the verdict
 .PHONY: signoff
 signoff: all
-	$(MAKE) check-floorplan check-scan-shift check-route equivalence
+	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-slvt-share equivalence
 	signoff run signoff/uopc.toml -j $(THREADS)

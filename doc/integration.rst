@@ -6,7 +6,7 @@ Integration
 ``uopc`` is placed between the fetch and decode stages of one core, which reach it on the north
 edge, and rename, which takes its deliveries on the south edge. Control, test access and the clocks
 come in on the west edge. The block is handed over as GDS, an abstract LEF with its pin order,
-Liberty timing models at the SS and FF corners, the routed netlist, SPEF and the SDC of each mode.
+Liberty timing models at the SS and FF corners, the routed netlist, SPEF and the functional-mode SDC.
 
 Clocks
 ------
@@ -138,3 +138,62 @@ IR drop is held within 3% on each rail with the macros at their full-load estima
 :ref:`doc-floorplan`. With no lookups, the clock gates of the way registers and of the result queue
 stop most of the tree below them. The idle standard-cell power target, at most 15% of the full-load
 value, rests on these gates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``views/`` in the build folder
+(``build/uopc/views`` by default), and first builds the layout and its ECO where they are out of
+date. The GDS comes from ``make finish``. The register map and MBIST are described in
+:ref:`doc-registers`, and the floorplan in :ref:`doc-floorplan`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``final/uopc.gds``
+     - Layout, merged with the kit's cell layouts. The SRAM macros are placed by name and their
+       cells are empty, because the kit has abstracts of them only.
+   * - ``views/uopc.v``
+     - Routed netlist, flat, with the stitched scan chains and the tap, fill and decap cells, and
+       without supply pins.
+   * - ``views/uopc.lef``
+     - Abstract of the block (``CLASS BLOCK``). Signal pins are on M4 at the west edge and on M5 at
+       the north and south edges, ``VDD`` and ``VSS`` on the M9 straps, and every layer from M1 to
+       M9 is blocked over the whole outline.
+   * - ``views/uopc.pins``
+     - Pin order, one line for each signal pin with its edge, its position along the edge, name,
+       layer, and the x and y of its centre in um. The north and south edges are listed from west
+       to east, the west edge from south to north.
+   * - ``views/uopc_ss.lib``
+     - Timing model at SS, 0.63 V and 100 C (library ``uopc_ss``).
+   * - ``views/uopc_ff.lib``
+     - Timing model at FF, 0.77 V and 0 C (library ``uopc_ff``).
+   * - ``views/uopc.spef``
+     - Parasitics of every routed signal net, coupling capacitance included. ASAP7 has one set of
+       extraction rules, so the file serves both corners.
+   * - ``views/uopc.sdc``
+     - Constraints of the functional mode, written out flat.
+
+Each timing model is one cell, ``uopc``, timed in functional mode on the extracted layout. It holds
+the setup and hold checks of the inputs, the clock-to-output arcs, the pin capacitances and the
+insertion delay of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``), which
+the top's clock tree must allow for. The checks are taken at the pins, so the hold times of the
+inputs contain that insertion delay. Each corner is written in a session of its own with only that
+corner's Liberty loaded, because with both loaded the fast model's clock-to-output delays no longer
+match the layout's. The models are written without input drivers, so that the top's own driver is
+counted once. They keep the exceptions that start at an input (the resets and ``scan_in`` have no
+hold check) but none that end at an output, so the bound on ``scan_out`` in functional mode must be
+repeated in the top's constraints.
+
+``uopc.sdc`` is written by the layout tool from the functional constraints of ``constraints/``
+rather than copied, because those are Tcl that resolves objects and port budgets through the
+sign-off helper. The written file names only ports, leaf pins and numbers, and any SDC reader takes
+it. Times are in ps and capacitances in fF, the units of the kit's Liberty. Each port delay is
+referred to the clock pin of the register nearest the mean clock arrival at both corners
+(``-reference_pin``), which is how the port budgets are measured. The file keeps the input driver
+and output load with which the block was closed, so that the block can be timed alone from
+``uopc.v``, ``uopc.spef`` and the kit's Liberty at either corner. The reasons for its exceptions are
+given in the commented sources.
