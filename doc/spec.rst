@@ -678,11 +678,24 @@ Every ready output and ``dlv_valid`` leaves from flops on ``clk``, and ``apb_pre
    * - fill buffer, request stage
      - by load enable
      - the register's load
+   * - valid and not-recently-used bits
+     - 64
+     - one per set, a reset, flush, fill or L3 result in that set
+   * - event counters
+     - 6
+     - one per counter, its event
+   * - snapshot registers
+     - 1
+     - a snapshot command
+   * - MBIST sequencer, pipeline and flags
+     - 1
+     - a start or a run in progress
 
 The gates use the kit's integrated clock gate behind a wrapper, with ``scan_en`` on the test
 enable. The way-register and queue gates stand at the same depth of the tree near the trunk.
 Both ends of the L3 path then see the same gate delay, and an idle cache stops the clock to every
-way register.
+way register. Outside these gates 157 core flops stay clocked (pipeline control, the first valid sample, the reset and
+command synchronizers, the scheduler and the sweep counter), with the macro clock pins.
 
 .. list-table:: Timing exceptions
    :header-rows: 1

@@ -209,6 +209,7 @@ module uopc
   uopc_command u_command (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .request(command_request),
     .command(command_code),
     .acknowledge(command_acknowledge),
@@ -238,6 +239,7 @@ module uopc
   uopc_mbist u_mbist (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(mbist_start),
     .core_idle(core_idle),
     .hold(mbist_hold),
@@ -532,6 +534,7 @@ module uopc
   uopc_line_state u_line_state (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .read_set(read_set),
     .result_set(result_set),
     .clear_ways(clear_ways),

@@ -3,6 +3,7 @@ module uopc_command
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic request,
   input  logic [1:0] command,
   output logic acknowledge,
@@ -47,13 +48,19 @@ module uopc_command
   logic finish;
   logic take_snapshot;
 
-  logic [31:0] lookups;
-  logic [31:0] hits;
-  logic [31:0] fills;
-  logic [31:0] invalidates;
-  logic [31:0] revalidations;
-  logic [31:0] parity_errors;
+  localparam int COUNTERS = 6;
+  localparam int LOOKUPS = 0;
+  localparam int HITS = 1;
+  localparam int FILLS = 2;
+  localparam int INVALIDATES = 3;
+  localparam int REVALIDATIONS = 4;
+  localparam int PARITY_ERRORS = 5;
+
   logic [3:0] parity_errors_found;
+  logic [COUNTERS-1:0] counted;
+  logic [31:0] step [COUNTERS];
+  logic [31:0] count [COUNTERS];
+  logic snapshot_clk;
 
   logic [19:0] status_copy;
   logic [MACROS-1:0] fail_copy;
@@ -153,26 +160,52 @@ module uopc_command
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lookups <= '0;
-      hits <= '0;
-      fills <= '0;
-      invalidates <= '0;
-      revalidations <= '0;
-      parity_errors <= '0;
-    end else begin
-      lookups <= lookups + 32'(event_lookup);
-      hits <= hits + 32'(event_hit);
-      fills <= fills + 32'(event_fill);
-      invalidates <= invalidates + 32'(event_invalidate);
-      revalidations <= revalidations + 32'(event_revalidation);
-      parity_errors <= parity_errors + 32'(parity_errors_found);
+  assign counted[LOOKUPS] = event_lookup;
+  assign counted[HITS] = event_hit;
+  assign counted[FILLS] = event_fill;
+  assign counted[INVALIDATES] = event_invalidate;
+  assign counted[REVALIDATIONS] = event_revalidation;
+  assign counted[PARITY_ERRORS] = parity_errors_found != '0;
+
+  assign step[LOOKUPS] = 32'd1;
+  assign step[HITS] = 32'd1;
+  assign step[FILLS] = 32'd1;
+  assign step[INVALIDATES] = 32'd1;
+  assign step[REVALIDATIONS] = 32'd1;
+  assign step[PARITY_ERRORS] = 32'(parity_errors_found);
+
+  // each counter is clocked only on its event
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic counter_clk;
+    logic [31:0] value;
+
+    uopc_clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(rst || counted[c]),
+      .test_enable(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (rst) begin
+        value <= '0;
+      end else begin
+        value <= value + step[c];
+      end
     end
+
+    assign count[c] = value;
   end
 
   // snapshot registers, read from pclk only while no snapshot is being taken
-  always_ff @(posedge clk) begin
+  uopc_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(rst || take_snapshot),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (rst) begin
       status_copy <= '0;
       fail_copy <= '0;
@@ -187,12 +220,12 @@ module uopc_command
       status_copy <= {mbist_first_fail_background, mbist_first_fail_element, mbist_first_fail_address, mbist_first_fail_macro, mbist_fail, mbist_done, mbist_busy};
       fail_copy <= mbist_fail_flags;
       cycles_copy <= mbist_cycles;
-      lookups_copy <= lookups;
-      hits_copy <= hits;
-      fills_copy <= fills;
-      invalidates_copy <= invalidates;
-      revalidations_copy <= revalidations;
-      parity_errors_copy <= parity_errors;
+      lookups_copy <= count[LOOKUPS];
+      hits_copy <= count[HITS];
+      fills_copy <= count[FILLS];
+      invalidates_copy <= count[INVALIDATES];
+      revalidations_copy <= count[REVALIDATIONS];
+      parity_errors_copy <= count[PARITY_ERRORS];
     end
   end
 

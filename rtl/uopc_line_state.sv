@@ -3,6 +3,7 @@ module uopc_line_state
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic [SET_BITS-1:0] read_set,
   input  logic [SET_BITS-1:0] result_set,
   input  logic [WAYS-1:0] clear_ways,
@@ -29,26 +30,41 @@ module uopc_line_state
 
   // L3 results and fill writes
   // a fill's set wins over a clear of the same way at the same edge, because the clear was judged on the old line
+  // Each set is clocked only when it can change. The used bits of a set are never all ones once stored, so an
+  // untouched set keeps its value either way.
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic result_here;
     logic fill_here;
     logic [WAYS-1:0] set_ways;
     logic [WAYS-1:0] used_ways;
+    logic set_clk;
+    logic [WAYS-1:0] set_valid;
+    logic [WAYS-1:0] set_nru;
 
     assign result_here = result_set == SET_BITS'(s);
     assign fill_here = fill_write && fill_set == SET_BITS'(s);
     assign set_ways = (fill_here ? fill_way : '0) | (result_here ? hit_ways : '0);
     assign used_ways = nru[s] | set_ways;
 
-    always_ff @(posedge clk) begin
+    uopc_clock_gate u_set_gate (
+      .clk(clk),
+      .enable(rst || clear_all || result_here || fill_here),
+      .test_enable(scan_en),
+      .gated_clk(set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
       if (rst || clear_all) begin
-        valid[s] <= '0;
-        nru[s] <= '0;
+        set_valid <= '0;
+        set_nru <= '0;
       end else begin
-        valid[s] <= (valid[s] & ~(result_here ? clear_ways : '0)) | (fill_here ? fill_way : '0);
-        nru[s] <= (&used_ways) ? set_ways : used_ways;
+        set_valid <= (set_valid & ~(result_here ? clear_ways : '0)) | (fill_here ? fill_way : '0);
+        set_nru <= (&used_ways) ? set_ways : used_ways;
       end
     end
+
+    assign valid[s] = set_valid;
+    assign nru[s] = set_nru;
   end
 
 endmodule

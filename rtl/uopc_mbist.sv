@@ -3,6 +3,7 @@ module uopc_mbist
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic start,
   input  logic core_idle,
   output logic hold,
@@ -66,6 +67,7 @@ module uopc_mbist
   logic [2:0] result_element;
 
   logic [MACROS-1:0] differs;
+  logic mbist_clk;
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   function automatic logic is_read(logic [2:0] step_element, logic step_second);
@@ -86,6 +88,15 @@ module uopc_mbist
   endfunction
 
   assign hold = busy;
+
+  // The unit holds still outside a run, and the read pipeline drains while busy is still high, so its clock
+  // stops between runs.
+  uopc_clock_gate u_mbist_gate (
+    .clk(clk),
+    .enable(rst || start || busy),
+    .test_enable(scan_en),
+    .gated_clk(mbist_clk)
+  );
 
   // next march position
   always_comb begin
@@ -114,7 +125,7 @@ module uopc_mbist
   end
 
   // sequencer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mbist_clk) begin
     if (rst) begin
       state <= IDLE;
       settle <= '0;
@@ -210,7 +221,7 @@ module uopc_mbist
   end
 
   // read pipeline: issue, way register, mismatch, flag
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mbist_clk) begin
     if (rst) begin
       issue_read <= 1'b0;
       compare_read <= 1'b0;
@@ -222,7 +233,7 @@ module uopc_mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mbist_clk) begin
     issue_polarity <= bist_background;
     issue_checker <= bist_checker;
     issue_address <= bist_addr;
@@ -247,7 +258,7 @@ module uopc_mbist
   end
 
   // fail flags and first fail
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mbist_clk) begin
     if (rst) begin
       fail <= 1'b0;
       fail_flags <= '0;
