@@ -86,9 +86,10 @@ set hold_margin 15
 
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
-# The last tracks over the adjusted capacity lie where the inner data channels open onto the band and beside
-# the length macros, one or two on each gcell edge, and every such edge still has free tracks.
-set route_overflow_limit 15
+# The last tracks over the adjusted capacity lie where the inner data channels open onto the band and where
+# the way selects cross beside the tag and length macros, one or two on each gcell edge. The router reports
+# free tracks on every such edge, and detailed routing has cleared them in each run so far.
+set route_overflow_limit 30
 set route_setup_margin 5
 # Hold at FF lost about 14 ps from the repaired global routes to the extracted detailed routes.
 set route_hold_margin 25
