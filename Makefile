@@ -116,5 +116,5 @@ include model/murphi/model.mk
 # verdict decides; the own checks run first so that their reports exist whatever the verdict
 .PHONY: signoff
 signoff: all
-	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-slvt-share equivalence
+	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-slvt-share check-idle-power equivalence
 	signoff run signoff/uopc.toml -j $(THREADS)

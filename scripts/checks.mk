@@ -155,3 +155,76 @@ check-slvt-share-faults: $(SLVT_DEF) scripts/slvt_share.py tests/cases/slvt_shar
 	@grep -q '^FAIL slvt-share: [0-9.]*% of [0-9]* logic cells are SLVT' $(CHECKS)/slvt_share_faults/check.log
 	@echo "the SLVT share check fails on the layout with SLVT inverters and buffers, as it must"
 
+# idle against full standard-cell power
+.PHONY: check-idle-power check-idle-power-faults
+POWER_NETLIST ?= $(BUILD)/final/uopc.v
+POWER_DEF ?= $(BUILD)/final/uopc.def
+POWER_CORNERS = ss tt
+POWER_LIMIT_CORNER = ss
+IDLE_POWER_LIMIT_PCT = 15
+MIN_ANNOTATED_PCT = 95
+POWER_BENCH = rtl/uopc_pkg.sv model/macros/sram_fault.sv model/uopc_model.sv tb/uopc_tb.sv
+POWER_SIM_INPUTS = $(POWER_BENCH) scripts/power_window.sv $(CHECKS)/cells/asap7_cells.v \
+  $(filter-out $(POWER_BENCH),$(MACRO_MODELS)) $(POWER_NETLIST)
+POWER_ACTIVITY = $(CHECKS)/power/idle/activity.vcd $(CHECKS)/power/workload/activity.vcd
+POWER_LOGS = $(foreach corner,$(POWER_CORNERS),$(CHECKS)/power/$(corner)_idle.log $(CHECKS)/power/$(corner)_workload.log)
+
+# The bench runs once to pass and print its window, then again beside the window harness, which dumps the
+# activity of that window alone and ends the run at its close.
+$(POWER_ACTIVITY): $(CHECKS)/power/%/activity.vcd: $(POWER_SIM_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $@ $@.new
+	@printf '%s\n' $(POWER_SIM_INPUTS) > $(@D)/files.f
+	$(call BENCH_SIMULATION,$(@D)/files.f,uopc_tb) +test=$* > $(@D)/bench.log 2>&1
+	@grep -qx 'BENCH PASS' $(@D)/bench.log
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "$*_from_ns" { print $$3 }' $(@D)/bench.log); \
+	  to=$$(awk '$$1 == "FIGURE" && $$2 == "$*_to_ns" { print $$3 }' $(@D)/bench.log); \
+	  test -n "$$from" -a -n "$$to" || { echo "FAIL no $* window in $(@D)/bench.log"; exit 1; }; \
+	  echo "$* window $$from to $$to ns"; \
+	  $(call BENCH_SIMULATION,$(@D)/files.f,uopc_tb power_window) +test=$* \
+	    +window_from_ns=$$from +window_to_ns=$$to +window_dump=$@.new > $(@D)/window.log 2>&1 && \
+	  grep -qx "POWER WINDOW $$from $$to" $(@D)/window.log && \
+	  ! grep -q 'BENCH FAIL' $(@D)/window.log && \
+	  test -s $@.new || { echo "FAIL the $* window run, see $(@D)/window.log"; exit 1; }
+	@mv $@.new $@
+
+# $(call IDLE_POWER,CORNER,WINDOW,ACTIVITY,SPEF)
+IDLE_POWER = CORNER=$(1) WINDOW=$(2) ACTIVITY=$(3) SPEF=$(4) ACTIVITY_SCOPE=uopc_tb/dut DEF=$(POWER_DEF) \
+  MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) THREADS=$(CHECK_THREADS) \
+  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/idle_power.tcl
+
+# The log keeps the exit status, so that the table can name each run that failed.
+define idle_power_run
+$(CHECKS)/power/$(1)_$(2).log: $(CHECKS)/power/$(2)/activity.vcd $(POWER_DEF) scripts/idle_power.tcl $(SETTINGS) \
+    $(CONSTRAINTS)
+	-$$(call IDLE_POWER,$(1),$(2),$$<,$(CHECKS)/power/$(1)_$(2).spef) > $$@.new 2>&1; echo "exit status $$$$?" >> $$@.new
+	@rm -f $(CHECKS)/power/$(1)_$(2).spef
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(POWER_CORNERS),$(foreach window,idle workload,$(eval $(call idle_power_run,$(corner),$(window)))))
+
+check-idle-power: $(POWER_LOGS) scripts/idle_power.py
+	python3 scripts/idle_power.py --limit-pct $(IDLE_POWER_LIMIT_PCT) --limit-corner $(POWER_LIMIT_CORNER) $(POWER_LOGS)
+
+# The workload's activity given as the idle one must fail the ratio, and a dump of the ports alone the
+# annotated share.
+check-idle-power-faults: $(POWER_LOGS) $(POWER_ACTIVITY) \
+    scripts/idle_power.tcl scripts/idle_power.py tests/cases/idle_power_faults.awk
+	@mkdir -p $(CHECKS)/power_faults
+	-$(call IDLE_POWER,$(POWER_LIMIT_CORNER),idle,$(CHECKS)/power/workload/activity.vcd,$(CHECKS)/power_faults/swapped.spef) \
+	  > $(CHECKS)/power_faults/swapped.log 2>&1; echo "exit status $$?" >> $(CHECKS)/power_faults/swapped.log
+	@rm -f $(CHECKS)/power_faults/swapped.spef
+	-python3 scripts/idle_power.py --limit-pct $(IDLE_POWER_LIMIT_PCT) --limit-corner $(POWER_LIMIT_CORNER) \
+	  $(CHECKS)/power_faults/swapped.log $(filter-out %/$(POWER_LIMIT_CORNER)_idle.log,$(POWER_LOGS)) \
+	  > $(CHECKS)/power_faults/swapped_table.log 2>&1; echo "exit status $$?" >> $(CHECKS)/power_faults/swapped_table.log
+	awk -f tests/cases/idle_power_faults.awk $(CHECKS)/power/idle/activity.vcd > $(CHECKS)/power_faults/ports.vcd
+	-$(call IDLE_POWER,$(POWER_LIMIT_CORNER),idle,$(CHECKS)/power_faults/ports.vcd,$(CHECKS)/power_faults/ports.spef) \
+	  > $(CHECKS)/power_faults/ports.log 2>&1; echo "exit status $$?" >> $(CHECKS)/power_faults/ports.log
+	@rm -f $(CHECKS)/power_faults/ports.spef $(CHECKS)/power_faults/ports.vcd
+	@grep -E '^(FAIL|[a-z]+ +[0-9])' $(CHECKS)/power_faults/swapped_table.log
+	@grep -E '^activity|annotates' $(CHECKS)/power_faults/ports.log
+	@! grep -qx 'exit status 0' $(CHECKS)/power_faults/swapped_table.log
+	@grep -q '^FAIL idle power at $(POWER_LIMIT_CORNER): 100.0% of full load' $(CHECKS)/power_faults/swapped_table.log
+	@! grep -qx 'exit status 0' $(CHECKS)/power_faults/ports.log
+	@grep -q 'annotates [0-9.]*% of the pins, under $(MIN_ANNOTATED_PCT)%' $(CHECKS)/power_faults/ports.log
+	@echo "the idle power check fails on the swapped and the thinned activity, as it must"
