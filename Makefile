@@ -101,7 +101,7 @@ FORCE:
 
 # own checks, gate-level simulation and equivalence
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 
 # the continuous-integration run that the README names
