@@ -40,8 +40,9 @@ proc hold_scan_enable {} {
   }
 }
 
+# A swap to another threshold keeps the cell's outline and pins, so it counts as no change to the wires.
 proc instance_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+  list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation] [$inst getOrient]
 }
 
 proc signal_nets {inst} {
@@ -100,6 +101,28 @@ estimate_parasitics -global_routing
 # the repair keeps a fifth of each limit in hand.
 repair_design -slew_margin 20
 hold_scan_enable
+
+# Timing repair can rebuild the logic at an output and take its port buffer into the new gates, so every port
+# whose own cell is no longer a buffer or an inverter gets a buffer again.
+proc is_buffer {iterm} {
+  string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  set name [$bterm getName]
+  if {$name in {clk pclk}} continue
+  set cells [$net getITerms]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set cells [lmap iterm $cells { if {![$iterm isOutputSignal]} continue; set iterm }]
+  }
+  if {![llength $cells] || [llength [lmap iterm $cells { if {[is_buffer $iterm]} continue; set iterm }]] == 0} continue
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "port buffers restored: $port_buffers"
 
 # Cells that the repair left alone are locked while the placer legalises, so only new and resized cells move.
 set locked {}
@@ -163,7 +186,7 @@ if {[file exists $build/6_eco_congestion.rpt]} {
   close $congestion
 }
 puts "global route overflow after eco: $overflow tracks"
-if {$overflow > $route_overflow_limit} {
+if {$overflow > $eco_overflow_limit} {
   error "global route overflows by $overflow tracks after the eco, detailed routing not started"
 }
 
@@ -178,6 +201,68 @@ check_placement
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# threshold swap by slack
+# Leakage is a third of the idle standard-cell power, and most of it is in SLVT cells. On the extracted wires,
+# each SLVT cell whose outputs keep more than the swap slack moves to RVT, which keeps its outline, pins and
+# wires. Swaps on a path left under the setup margin, or at a pin over its slew limit, are taken back. The
+# repair's own power recovery was tried here first and took all its changes back.
+proc swap_threshold {cell from to} {
+  replace_cell $cell [regsub "_ASAP7_75t_${from}\$" [get_property $cell ref_name] "_ASAP7_75t_$to"]
+}
+
+proc take_back {cell} {
+  global swapped
+  set name [get_full_name $cell]
+  if {![dict exists $swapped $name]} {
+    return 0
+  }
+  swap_threshold $cell R SL
+  dict unset swapped $name
+  return 1
+}
+
+set swapped [dict create]
+foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+  if {[string match {[FDT][IEA][LCP]*} [get_property $cell ref_name]]} continue
+  set slack {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && ($slack eq "" || $pin_slack < $slack)} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack ne "" && $slack > $vt_swap_slack} {
+    swap_threshold $cell SL R
+    dict set swapped [get_full_name $cell] 1
+  }
+}
+set tried [dict size $swapped]
+for {set round 0} {$round < 10} {incr round} {
+  set reverted 0
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 10000] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port]} {
+        incr reverted [take_back [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  foreach name [dict keys $swapped] {
+    set cell [get_cells $name]
+    set slew 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew > $vt_swap_max_slew} {
+      incr reverted [take_back $cell]
+    }
+  }
+  if {!$reverted} break
+}
+puts "threshold swaps: $tried tried, [dict size $swapped] kept"
 report_scenes "eco"
 source flow/macro_clock.tcl
 report_macro_clock $build/6_eco_macro_clock.rpt

@@ -7,7 +7,7 @@ set_dont_use $dont_use
 # Standard cells are a small share of the core next to the macros, so repair may spend area on speed.
 set_opt_config -area_per_period $area_per_period -close_reachable 1
 
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # channel mouths
 # Where a data pin channel opens onto the band, its escapes turn into the band beside the way registers,

@@ -65,6 +65,7 @@ set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
 set place_modes {func mbist}
 set place_density 0.70
 set mouth_depth 12.0
@@ -95,3 +96,12 @@ set route_setup_margin 5
 set route_hold_margin 25
 set route_time_limit 4800
 set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+
+# eco
+set eco_setup_margin 20
+set vt_swap_slack 80
+# Swaps keep a tenth of the libraries' 320 ps slew limit in hand, since sign-off extracts the wires again.
+set vt_swap_max_slew 288
+# The incremental route counts the overflow of the whole layout again, and read 25 to 31 tracks with the
+# same one or two on each edge as the route stage.
+set eco_overflow_limit 40
