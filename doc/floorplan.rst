@@ -10,9 +10,9 @@ south edge. The figures below are the planned sizes.
 Outline
 -------
 
-The core is a rectangle 1.6 times wider than tall at 62% starting utilization, near 370 x 232 um
-for the first estimate (:ref:`spec-die`). The trial synthesis sets the final figure, and the
-outline is fixed at RTL freeze.
+The core is a rectangle 1.6 times wider than tall at 62% starting utilization. The first estimate
+put it near 370 x 232 um (:ref:`spec-die`). Fixed at RTL freeze (:ref:`spec-freeze`), it is
+358.72 x 224.10 um inside a die of 363.04 x 228.42 um, at 62.1%.
 
 Macros
 ------
@@ -36,7 +36,7 @@ Macros
 
 Each row is ordered by field, not by way. The four data 0 macros of its ways stand in two pairs in
 the west half and the four data 1 macros in two pairs in the east half. The rows hold no tag or
-length macro, which keeps a row at 8 x 33.25 + 4 x 14 = 322 um inside the 370 um core with room
+length macro, which keeps a row at 8 x 33.25 + 4 x 14 = 322 um inside the 358.7 um core with room
 for halos.
 
 Every macro pin is on the macro's west face on M4, and M1 to M4 are blocked over the macros, so the

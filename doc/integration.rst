@@ -135,8 +135,9 @@ Power
 
 The supply pins are the M9 straps of the block's M8 and M9 mesh, which carries nothing else. Static
 IR drop is held within 3% on each rail with the macros at their full-load estimates of
-:ref:`doc-floorplan`. With no lookups, the clock gates of the way registers and of the result queue
-stop most of the tree below them. The idle standard-cell power target, at most 15% of the full-load
+:ref:`doc-floorplan`. With no lookups, the clock gates of the way registers, the result queue, the line state, the
+counters and the MBIST unit stop the tree below them, and 157 core flops and the 60 macro clock pins
+stay clocked. The idle standard-cell power target, at most 15% of the full-load
 value, rests on these gates.
 
 Hand-off views

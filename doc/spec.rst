@@ -851,7 +851,7 @@ The planned size is about 86,000 cells. The first estimate, unit by unit, is low
 The trial synthesis at 12 ways gave 46,802 cells, 13,636 of them registers, and placement with scan,
 taps and repair buffers brought the block to 63,328 cells. The ways parameter stays at 12, the largest
 accepted value, and nothing is added to reach a size, so the planned size is corrected from 86,000 to
-about 47,000 synthesized cells.
+about 48,000 synthesized cells. The frozen RTL synthesizes to 47,904 cells, 13,734 of them registers.
 
 .. _spec-die:
 
@@ -894,7 +894,34 @@ buffering). The macro areas come from the kit's LEF sizes.
 
 With A the cell area, the core area is (41,200 + A) / 0.62, its width the square root of 1.6 times
 that area and its height the width over 1.6. The first estimate of about 12,000 um2 of standard
-cells gives about 85,800 um2, near 370 x 232 um. The trial synthesis with scan flops and taps gave
-about 8,700 um2 of standard cells, and the outline drawn from it is 358.6 x 224.1 um of core
-(80,360 um2, 1.600:1) inside a die of 362.9 x 228.4 um, at 62.1% utilization. The outline is fixed at
-RTL freeze. The floorplan is described in :ref:`doc-floorplan`.
+cells gives about 85,800 um2, near 370 x 232 um. The floorplan is described in :ref:`doc-floorplan`.
+
+.. _spec-freeze:
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cc25591, after the clock gates that the idle power target called for.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The outline below is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - At freeze
+   * - synthesized cells, registers
+     - 47,904, 13,734
+   * - standard-cell area, scan flops and taps counted, before placement buffering
+     - 8,441 um2
+   * - macro area
+     - 41,209 um2
+   * - core outline
+     - 358.72 x 224.10 um (80,390 um2, 1.60:1)
+   * - utilization of the core
+     - 62.1%
+   * - die, with a margin of 2.16 um
+     - 363.04 x 228.42 um
+
+The figures come from the synthesis and floorplan steps of ``make all`` at commit 5b0b95b.

@@ -88,3 +88,35 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      -
      - 0
      - 51,942 (sign-off: 10,733 of cells without fill and taps)
+   * - :doc:`08_power_grid`, ``gridA`` judged as ``irA``
+     - detailed route, sign-off power and drop
+     - +36.3
+     - 0
+     - +13.9
+     - 7
+     - 20
+     -
+   * - :doc:`08_power_grid`, aligned mesh
+     - detailed route
+     - +58.1
+     - 0
+     - +8.3
+     - 12
+     - 0
+     -
+   * - :doc:`09_signoff_full3`, whole sign-off ``full3``
+     - sign-off, FAIL on electrical
+     - +44.8
+     - 0
+     - +13.7
+     - 25
+     - 0
+     - 51,797 (sign-off: 10,588 of cells without fill and taps)
+   * - :doc:`10_idle_power`, threshold swaps in the ECO stage
+     - ECO
+     - +20.2
+     - 0
+     - +11.9
+     - 25
+     - 0
+     -
