@@ -34,15 +34,15 @@ gcell edges, each with free tracks) and routed without a marker.
    * - Figure
      - Before (``full1``, ``eco2``)
      - ``irA``
-     - After (``full2``)
+     - After (``full4``)
    * - drop, VDD
      - 15.2% (106 mV)
      - 2.5% (17.6 mV)
-     - see :doc:`09_signoff_full2`
+     - 2.50% (17.5 mV), the worse rail
    * - drop, VSS
      - 16.7% (117 mV)
      - 2.4% (17.1 mV)
-     - see :doc:`09_signoff_full2`
+     - passes
    * - worst macro
      - tag, then length
      - length 17.6 mV, tag 13.1 mV, data 4.9 mV
@@ -50,19 +50,19 @@ gcell edges, each with free tracks) and routed without a marker.
    * - global-route overflow
      - 4 tracks
      - 7 tracks
-     - 12 tracks
+     - 25 tracks (after the clock gates)
    * - router markers
      - 0
      - 20 (M5, grid)
      - 0
-   * - setup slack, SS (flow)
-     - +46.0 ps
-     - +36.3 ps
-     - +58.1 ps
-   * - hold slack, FF (flow)
-     - +7.3 ps
-     - +13.9 ps
-     - +8.3 ps
+   * - setup slack, SS
+     - +46.0 ps (flow)
+     - +36.3 ps (flow)
+     - +26.4 ps (sign-off)
+   * - hold slack, FF
+     - +7.3 ps (flow)
+     - +13.9 ps (flow)
+     - +13.7 ps (sign-off)
 
 The power window is now the workload's 1,000 cycles of sustained hits (``from_ns`` and ``to_ns`` of
 ``[power]``), where it was the whole workload run, so the drop is judged at full load. Power and drop rest

@@ -120,3 +120,11 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 25
      - 0
      -
+   * - :doc:`11_signoff_full4`, whole sign-off ``full4``
+     - sign-off, PASS
+     - +26.4
+     - 0
+     - +13.7
+     - 25
+     - 0
+     - 51,797 (sign-off: 10,589 of cells without fill and taps)
