@@ -74,7 +74,8 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.inputs
 	$(LAYOUT) -log $(BUILD)/6_eco.log flow/eco.tcl > /dev/null
 
 # The final DEF and netlist come from the database after the ECO, the GDS from the DEF and the kit's cell layouts.
-$(BUILD)/final/uopc.gds: $(STAMPS)/finish.inputs
+# All three are targets of the one rule, so that a check that reads the DEF or the netlist remakes them first.
+$(BUILD)/final/uopc.gds $(BUILD)/final/uopc.def $(BUILD)/final/uopc.v &: $(STAMPS)/finish.inputs
 	@mkdir -p $(BUILD)/final
 	$(LAYOUT) -log $(BUILD)/7_finish.log flow/finish.tcl > /dev/null
 	$(GDS_MERGE) flow/gds.py > $(BUILD)/final/gds.log 2>&1
@@ -118,7 +119,7 @@ include model/murphi/model.mk
 # verdict decides; the own checks run first so that their reports exist whatever the verdict
 .PHONY: signoff release
 signoff: all
-	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-slvt-share check-idle-power check-views equivalence
+	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-slvt-share check-idle-power check-views flat-ports equivalence
 	signoff run signoff/uopc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The release starts from an empty build folder and ends with the release bars, under which nothing may stay

@@ -228,42 +228,70 @@ leaves the block early enough for a path of its budget outside. The block's timi
 input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loads 4 fF. Delivery has the largest
 budget because rename sits farther away. Its outputs leave from the result queue's flops.
 
-The table below gives the worst slack at the ports of each interface, from the models in a wrapper
-with ideal clocks and the budgets above (``make check-views``), on the views that ``make views``
-writes from the release layout of commit 1e9529a.
+The table below gives the worst slack at the ports of each interface in two ways, on the views that
+``make views`` writes from the release layout. The model columns time the models in a wrapper with
+ideal clocks and the budgets above (``make check-views``). The flat columns time the routed netlist
+``uopc.v`` with the corner's SPEF and ``uopc_func.sdc`` as written, with propagated clocks and the
+block's derates, one corner a session (``make flat-ports``). That file counts the budgets from one
+register near the mean clock arrival, and the timer derates that register's clock path like any
+other. Both run in the layout tool.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 19 19 19 19
 
    * - Interface
-     - Setup at SS
-     - Hold at FF
+     - Setup at SS, model
+     - Setup at SS, flat
+     - Hold at FF, model
+     - Hold at FF, flat
    * - lookup
-     - 93.1 ps
-     - 53.1 ps
+     - 104.4 ps
+     - 50.3 ps
+     - 49.4 ps
+     - 8.0 ps
    * - fill
-     - 118.3 ps
-     - 49.5 ps
+     - 129.7 ps
+     - 65.8 ps
+     - 45.8 ps
+     - 7.0 ps
    * - invalidate
-     - 102.0 ps
-     - 58.0 ps
+     - 113.3 ps
+     - 57.5 ps
+     - 54.3 ps
+     - 15.5 ps
    * - delivery
-     - 105.9 ps
-     - 66.8 ps
+     - 94.4 ps
+     - 25.6 ps
+     - 63.1 ps
+     - 24.5 ps
    * - APB
-     - 4875.3 ps
-     - 32.2 ps
+     - 4880.6 ps
+     - 4873.0 ps
+     - 29.7 ps
+     - 25.4 ps
 
-With ideal clocks the timer clocks the model's registers at the clock edge itself and takes the
-model's insertion delay off its checks and arcs. On the layout before the release (commit e5a14b9),
-flat timing of ``uopc.v`` with the SPEF and ``uopc_func.sdc`` of each corner, which counts the ports
-from one register near the mean arrival and keeps the on-chip variation of that register's clock
-path, read the ``clk`` ports 40 to 47 ps worse than the models did. That comparison was not repeated
-on the release layout. The top should keep that margin at the block's ports until its own clock tree
-is built, and judge the boundary by flat timing. Each model must be timed in a session of its own,
-like its writing: with both loaded in one session, the open timer took the fast model's insertion
-delay from the slow library, and delivery hold at FF read -26.4 ps in place of +68.8 ps.
+On the core clock the models read 54 to 69 ps better than flat timing in setup and 39 to 41 ps better
+in hold. With ideal clocks the timer clocks the model's registers at the clock edge itself and takes
+the model's insertion delay off its checks and arcs, so the derates of the block's clock paths, about
+330 ps long at SS, and the distance of the reference register from the mean arrival drop out. The
+split between the two was not measured path by path. On the APB clock, whose tree is short, the two
+agree within 8 ps. The worst flat setup, delivery at +25.6 ps, is the result queue's read slot
+through the output mux to ``dlv_uops[177]``, captured at the reference register with the early
+derate on its clock path.
+
+The sign-off run judges the block's ports flat as well, from a reference register that it picks in
+its own session (``u_queue.g_entry[3].entry_word[237]`` at SS, where ``uopc_func.sdc`` names
+``u_lookup.g_way[3].data1_word[144]``). Its worst slacks from the input ports differ from the flat
+columns by up to 6 ps, and fill hold at FF is +4.3 ps there. OpenROAD's timer, given the same files, does not derate the reference register's clock path and
+read delivery setup at +56.5 ps; the figures above are the layout tool's.
+
+The top should therefore keep 70 ps of setup and 45 ps of hold margin at the block's core-clock
+ports when it times with the models, until its own clock tree is built, and judge the boundary by
+flat timing, where fill hold at FF is 7.0 ps. Each model must be timed in a session of its own, like
+its writing: with both loaded in one session, the open timer took the fast model's insertion delay
+from the slow library, and delivery hold at FF read -26.4 ps in place of +68.8 ps (layout of commit
+e5a14b9).
 
 Exceptions to repeat at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,3 +360,10 @@ or a negative slack. It does not read the GDS, the body of the netlist or the ne
 files, and it does not time the modes ``mbist`` and ``shift``. ``make check-views-faults`` runs it
 on an abstract wider than the die, a pin order with two pins swapped and a fill budget of 600 ps, and
 passes only when all three fail.
+
+``make flat-ports`` times the netlist, the SPEF of each corner and ``uopc_func.sdc`` flat, once for
+each corner in a session of its own, and prints the worst setup and hold slack at the ports of each
+interface. It is a measurement with no bar of its own: it fails only when a file is missing or
+unreadable or an interface has no timed path, and ``make flat-ports-faults`` shows that it fails on
+constraints whose fill inputs have no input delay. Both targets run in CI and before the sign-off
+command in ``make signoff``, both in the layout tool.

@@ -40,6 +40,10 @@ step four-state make check-four-state
 step four-state-faults make check-four-state-faults
 step slvt-share make check-slvt-share
 step slvt-share-faults make check-slvt-share-faults
+step views make check-views
+step views-faults make check-views-faults
+step flat-ports make flat-ports
+step flat-ports-faults make flat-ports-faults
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
