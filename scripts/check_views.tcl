@@ -16,12 +16,7 @@ proc stop {message} {
   exit 2
 }
 
-proc input_file {path} {
-  if {![file readable $path] || [file size $path] == 0} {
-    stop "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] timing_procs.tcl]
 
 proc examples {items} {
   if {[llength $items] == 0} {
@@ -602,16 +597,6 @@ proc budget_text {ports direction} {
     lappend texts "$side [join [lmap value [dict keys $found] { expr {$value eq "none" ? "none" : [format "%g on %s" [lindex $value 1] [lindex $value 0]]} }] { or }]"
   }
   return [join $texts {, }]
-}
-proc worst {arguments} {
-  set slack ""
-  foreach path [find_timing_paths {*}$arguments -group_path_count 1] {
-    set value [get_property $path slack]
-    if {$slack eq "" || $value < $slack} {
-      set slack $value
-    }
-  }
-  return $slack
 }
 # ports whose hold the constraints leave out
 set hold_free {}

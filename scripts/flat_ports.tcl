@@ -8,12 +8,7 @@ proc stop {message} {
   puts "FAIL flat ports: $message"
   exit 2
 }
-proc input_file {path} {
-  if {![file readable $path] || [file size $path] == 0} {
-    stop "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] timing_procs.tcl]
 foreach variable {VIEWS SETTINGS CORNER} {
   if {![info exists ::env($variable)]} {
     stop "$variable is not set"
@@ -46,16 +41,6 @@ if {[catch {read_sdc [input_file $views/uopc_func.sdc]} message]} {
   stop "cannot read $views/uopc_func.sdc: $message"
 }
 
-proc worst {arguments} {
-  set slack ""
-  foreach path [find_timing_paths {*}$arguments -group_path_count 1] {
-    set value [get_property $path slack]
-    if {$slack eq "" || $value < $slack} {
-      set slack $value
-    }
-  }
-  return $slack
-}
 
 set untimed 0
 foreach {interface patterns} {lookup lkp_* fill fill_* invalidate inv_* delivery dlv_* APB apb_*} {

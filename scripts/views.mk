@@ -10,7 +10,7 @@ VIEWS_CHECK = VIEWS=$(1) CORNER=$(2) WORK=$(3) DEF=$(VIEWS_DEF) SETTINGS=flow/se
 .PHONY: check-views check-views-faults
 
 # Each corner's model is timed in a session of its own, and each log keeps its exit status.
-check-views: $(VIEWS) $(VIEWS_DEF) scripts/check_views.tcl flow/settings.tcl
+check-views: $(VIEWS) $(VIEWS_DEF) scripts/check_views.tcl scripts/timing_procs.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_CHECKS)
 	-$(call VIEWS_CHECK,$(BUILD)/views,ss,$(VIEWS_CHECKS)/ss) > $(VIEWS_CHECKS)/ss.log 2>&1; \
 	  echo "exit status $$?" >> $(VIEWS_CHECKS)/ss.log
@@ -23,7 +23,7 @@ check-views: $(VIEWS) $(VIEWS_DEF) scripts/check_views.tcl flow/settings.tcl
 	@grep -q '^PASS budget delivery ff' $(VIEWS_CHECKS)/ff.log
 
 # The abstract, the pin order and the functional constraints are spoiled; the other views are the real ones.
-check-views-faults: $(VIEWS) $(VIEWS_DEF) scripts/check_views.tcl flow/settings.tcl tests/cases/views_faults.sed
+check-views-faults: $(VIEWS) $(VIEWS_DEF) scripts/check_views.tcl scripts/timing_procs.tcl flow/settings.tcl tests/cases/views_faults.sed
 	@rm -rf $(VIEWS_CHECKS)/faults
 	@mkdir -p $(VIEWS_CHECKS)/faults/views
 	for file in $(VIEWS_TEXT); do sed -f tests/cases/views_faults.sed $(BUILD)/views/$$file > $(VIEWS_CHECKS)/faults/views/$$file; done
@@ -43,7 +43,7 @@ FLAT_PORTS = VIEWS=$(BUILD)/views CORNER=$(1) SETTINGS=flow/settings.tcl PLATFOR
   $(LAYOUT) scripts/flat_ports.tcl
 
 .PHONY: flat-ports
-flat-ports: $(VIEWS) scripts/flat_ports.tcl flow/settings.tcl
+flat-ports: $(VIEWS) scripts/flat_ports.tcl scripts/timing_procs.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_CHECKS)
 	-$(call FLAT_PORTS,ss) > $(VIEWS_CHECKS)/flat_ss.log 2>&1; echo "exit status $$?" >> $(VIEWS_CHECKS)/flat_ss.log
 	-$(call FLAT_PORTS,ff) > $(VIEWS_CHECKS)/flat_ff.log 2>&1; echo "exit status $$?" >> $(VIEWS_CHECKS)/flat_ff.log
@@ -53,7 +53,7 @@ flat-ports: $(VIEWS) scripts/flat_ports.tcl flow/settings.tcl
 
 # The fill inputs lose their input delays, so that the interface is left untimed and the run must fail.
 .PHONY: flat-ports-faults
-flat-ports-faults: $(VIEWS) scripts/flat_ports.tcl flow/settings.tcl
+flat-ports-faults: $(VIEWS) scripts/flat_ports.tcl scripts/timing_procs.tcl flow/settings.tcl
 	@rm -rf $(VIEWS_CHECKS)/flat_faults
 	@mkdir -p $(VIEWS_CHECKS)/flat_faults/views
 	grep -v '^set_input_delay .*get_ports {fill_' $(BUILD)/views/uopc_func.sdc > $(VIEWS_CHECKS)/flat_faults/views/uopc_func.sdc
