@@ -45,90 +45,51 @@ describes the layout as built, and its figures stand only in the table below, ea
      - 2.49% (17.5 mV) on the worse rail, against 3%
      - sign-off run ``full5``
 
-The layout is the one that ``make all`` builds at commit 1e9529a, and ``full5`` is the whole
-sign-off run on it.
+The layout is the release layout, which ``make release`` built from a fresh clone at commit ded1e26
+(its DEF equals the one built at commit 1e9529a byte for byte). ``full5`` is the whole sign-off run
+that recorded its figures, and ``rel1`` the release run.
 
-Outline
--------
+Outline and macros
+------------------
 
-The outline is the die, fixed at RTL freeze (:ref:`spec-freeze`) and written as numbers in the flow's
-settings, so that no later netlist can move it. The macros take about half of the core, so the macro rows rather
-than the standard cells decide how its height is shared.
+The die is fixed at RTL freeze (:ref:`spec-freeze`) and written as numbers in the flow's settings.
+The macros take about half of the core, so the macro rows decide how its height is shared. The 24
+data macros stand in three rows that fill the core's width: ways 0 to 3 along the north edge, ways 4
+to 7 below them, and ways 8 to 11 along the south edge. In each row the data 0 macros of its four ways
+stand in the west half and the data 1 macros in the east half, in mirrored pairs (MY west, R0 east)
+whose pin faces open onto one 18.36 um pin channel. The 12 tag macros form one line of mirrored
+pairs at the middle of the band, ways 0 to 5 west of the centre, and the 12 length macros stand in
+three stacked pairs at each end of that line. All macro pins lie on one face on M4, so no macro is
+rotated. :ref:`doc-mbist-map` lists each macro's instance and place.
 
-Macros
-------
+Logic band and pins
+-------------------
 
-The 24 data macros stand in three rows. Two rows lie along the north edge, ways 0 to 3 at the top and
-ways 4 to 7 below them, and one lies along the south edge with ways 8 to 11. Each row is ordered by
-field. The data 0 macros of its four ways stand in the west half and the data 1 macros in the east
-half, in mirrored pairs with the MY macro on the west and the R0 macro on the east, so that both pin
-faces of a pair open onto one vertical pin channel. A row fills the width of the core, which is why
-the tag and length macros cannot join it.
+The band between the south row and the inner north row holds the way registers, each under its
+field's macros, the way mux, the result queue and the control units, with the register file and the
+``pclk`` side of the command crossing at its west end. Its horizontal tracks limit it: the fullest
+gcells lie beside the tag and length macros and just under the inner north row. Lookup, fill and
+invalidate pins spread over the north edge, delivery pins gather over the middle of the south edge,
+and APB, scan, clock and reset pins sit on the west edge within the band's height. Inputs reach the
+band through the pin channels and the gap at the centre of the north rows, and delivery crosses the
+south row; the port budgets of :ref:`spec-budget` allow for both.
 
-The 12 tag macros form one line of mirrored pairs at the middle of the band, ways 0 to 5 west of the
-centre and ways 6 to 11 east of it. The 12 length macros stand in three stacked pairs at each end of
-that line. Every macro pin lies on one face on M4 and M1 to M4 are blocked over the macros, so no
-macro is rotated. The instance and place of each macro are listed in :ref:`doc-mbist-map`.
+Grid and clock
+--------------
 
-Logic band
-----------
+Rails on M1 and M2 and vertical M5 straps over the band and the data macros tap the macros' M4
+supply pins, with denser straps over the tag and length macros. An M8 and M9 mesh carries power only,
+and its M9 straps are the supply pins. The static IR drop and the M5 tracks taken from the band
+limit the grid; the drop is judged with the stated macro power (96 mW for the 48 macros, an
+estimate), to which sign-off adds each macro's Liberty internal power. ``clk`` enters on the west
+edge. One clock gate for each macro's way registers and one for each result-queue entry stop an idle
+cache's clock. Every macro clock pin is a sink of the registers' tree, reached through a buffer at the
+top of its pin channel, and the tree is limited by the clock slew limit and the macros' hold time.
+Signals route on M2 to M7. The flow's global route leaves three tracks over capacity, which detailed
+routing clears; the routed and congestion pictures are in the release run record.
 
-The band lies between the top of the south row and the bottom of the inner north row, and holds the
-way registers, the way mux, the result queue and the control units. The way registers of each field
-are placed under that field's macros, so only the way selects and control cross the middle of the
-band. The register file and the ``pclk`` side of the command crossing sit at its west end beside
-the APB and scan pins. The band is limited by its horizontal tracks. Its fullest gcells lie beside
-the tag and length macros and just below the inner north row, where that row's read data turn into
-the band, and over the inner north row, where M6 is the only horizontal layer (picture below).
-
-Pins
-----
-
-Lookup, fill and invalidate pins are spread over the north edge, and the delivery pins are gathered
-over the middle of the south edge. APB, scan, clock and reset pins are on the west edge within the
-height of the band. The input pins reach the band through the pin channels and the gap at the
-centre of the north rows, and the delivery pins cross the south row. The port budgets of
-:ref:`spec-budget` allow for both crossings.
-
-Power grid
-----------
-
-The grid has rails on M1 and M2 and vertical straps on M5 over the band and the data macros, which
-tap the macros' M4 supply pins. The tag and length macros draw several milliamperes each through a
-small face, so each has denser straps of its own. An M8 and M9 mesh carries power only, and its M9
-straps are the block's supply pins. The grid is limited by the static IR drop and by the tracks
-that its M5 straps take from the band's signals. The macros carry no power model, so the drop is
-judged with the stated full-load power of 3.0 mW per ``fakeram7_64x256``, 1.2 mW per
-``fakeregfile_64x64`` and 0.8 mW per ``fakeram7_64x28`` (96 mW for the 48 macros, estimates), to
-which sign-off adds each macro's Liberty internal power.
-
-Clock
------
-
-``clk`` enters on the west edge at the height of the band. One clock gate for each macro's way
-registers and one for each result-queue entry let an idle cache stop the clock to all of them. Every
-macro clock pin (24 data, 12 ``rclk``, 12 ``wclk`` and 12 length pins) is a sink of the same tree as
-the band's registers, reached through a clock buffer at the top of its pin channel, because the pins
-sit at the top of the west face, far from the band. The two clock pins of a tag macro share one
-buffer. The tree is limited by the clock slew limit and the macros' hold time, which the macro clock
-pins must meet at the latency of the registers. The ``pclk`` tree is local to the west end of the
-band.
-
-Routing
--------
-
-Signals route on M2 to M7, and M8 and M9 carry power only. The flow's global route leaves three
-tracks over the adjusted capacity, one on each gcell, at the mouth of the east inner channel of the
-upper north row and beside the west length macros. Detailed routing clears them.
-
-.. figure:: uopc_routing.png
+.. figure:: uopc_layout.png
    :width: 480
 
-   The routed layout, with signal wires shown and power and fill hidden.
-
-.. figure:: uopc_congestion.png
-   :width: 480
-
-   Global-route congestion of the final placement. The heat map is OpenROAD's own global route of the
-   final layout with the flow's layers and adjustments, drawn where a gcell uses 90% or more of its
-   tracks. The crosses mark the gcells over capacity in the flow's global route.
+   The release layout without routing: the three data rows, the band with the tag and length line,
+   and the pins on the north, south and west edges.

@@ -283,8 +283,9 @@ derate on its clock path.
 The sign-off run judges the block's ports flat as well, from a reference register that it picks in
 its own session (``u_queue.g_entry[3].entry_word[237]`` at SS, where ``uopc_func.sdc`` names
 ``u_lookup.g_way[3].data1_word[144]``). Its worst slacks from the input ports differ from the flat
-columns by up to 6 ps, and fill hold at FF is +4.3 ps there. OpenROAD's timer, given the same files, does not derate the reference register's clock path and
-read delivery setup at +56.5 ps; the figures above are the layout tool's.
+columns by up to 6 ps, and fill hold at FF is +4.3 ps there. OpenROAD's timer, given the same files,
+does not derate the reference register's clock path and read delivery setup at +56.5 ps; the figures
+above are the layout tool's.
 
 The top should therefore keep 70 ps of setup and 45 ps of hold margin at the block's core-clock
 ports when it times with the models, until its own clock tree is built, and judge the boundary by

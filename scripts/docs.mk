@@ -3,8 +3,8 @@ DOCS_THREADS ?= 4
 DOC_DEF ?= $(BUILD)/final/uopc.def
 DOC_CONGESTION_REPORT ?= $(BUILD)/6_grt_congestion.rpt
 DOC_RESOLUTION ?= 0.75
-DOC_LAYOUT ?= the layout that ``make all`` builds at commit e5a14b9
-DOC_RUN ?= full4
+DOC_LAYOUT ?= the layout that ``make release`` built at commit ded1e26
+DOC_RUN ?= full5
 
 .PHONY: doc-pictures mbist-map mbist-map-faults
 
