@@ -341,7 +341,7 @@ running north to south over the core, with the two nets 5.4 um apart. They are t
 block's M8 and M9 mesh, which carries nothing else, and the top joins them there.
 
 The limit of 3% static IR drop on each rail is shared between the block and the top, since their
-drops add. The sign-off run ``full5`` on the layout of commit 1e9529a gives the block 2.49% (17.5 mV
+drops add. The release run ``rel1`` on the layout of commit ded1e26 gives the block 2.49% (17.5 mV
 of 0.70 V) on the worse rail, with ideal supplies on the M9 pins of each net and the macros' power
 counted as :ref:`doc-floorplan` describes. The block therefore takes 2.5% of the chip's budget on
 the worse rail, and the top's grid may drop at most 0.50% (3.5 mV) up to the block's pins.

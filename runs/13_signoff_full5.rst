@@ -43,8 +43,8 @@ byte (DEF after the ECO stage).
      - 93.3%
      - 93.3%, 90% in control logic
 
-Worst paths of ``full5``, from its timing reports (start, end, slack). Where the delay goes was not
-read path by path before the session ended.
+Worst paths of ``full5``, from its timing reports (start, end, slack). Where the delay goes is read
+path by path in :doc:`14_release_rel1`, whose reports are the same files.
 
 .. list-table::
    :header-rows: 1
@@ -73,4 +73,5 @@ read path by path before the session ended.
 The ``func`` paths are the L3 cycle, from a way's length register through the next-address sum and
 the way mux into the result queue. The ``mbist`` paths are the sequencer's address through the
 MBIST muxes to the data macros. The hold paths are fill inputs straight into the fill buffer, whose
-port budget allows 0 ps of minimum input delay. The release run with ``--release`` has not been made.
+port budget allows 0 ps of minimum input delay. The release run with ``--release`` was made later as
+``rel1`` (:doc:`14_release_rel1`).

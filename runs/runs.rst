@@ -144,3 +144,11 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 3
      - 0
      - 51,542
+   * - :doc:`14_release_rel1`, release run ``rel1`` of ``make release``
+     - sign-off, PASS under the release bars
+     - +36.1
+     - 0
+     - +4.3
+     - 3
+     - 0
+     - 51,542
