@@ -54,6 +54,10 @@ Every figure of the run's report equals ``full5``'s but the RTL simulation time 
    * - MBIST cycles, idle core / behind a sweep
      - 1,295 / 1,347
 
+After ``rel1``, ``signoff run signoff/uopc.toml -j 8 --record`` on the same build of commit ded1e26
+(its own output folder) ended with SIGNOFF PASS, 28 passed, in 6,108 s, and wrote
+``runs/signoff.csv`` equal to the committed file of ``full5``.
+
 Own checks
 ----------
 
