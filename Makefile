@@ -34,7 +34,7 @@ $(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/stitch.tcl flow/m
 $(eval $(call stamp,route,$(BUILD)/5_cts.odb flow/route.tcl flow/routing.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/eco.tcl flow/routing.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,finish,$(BUILD)/6_eco.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(SETTINGS)))
-$(eval $(call stamp,views,$(BUILD)/6_eco.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,views,$(BUILD)/6_eco.odb flow/views.tcl flow/model.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 synth: $(BUILD)/synth/uopc.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -83,12 +83,15 @@ $(BUILD)/final/uopc.gds $(BUILD)/final/uopc.def $(BUILD)/final/uopc.v &: $(STAMP
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # hand-off views: netlist, abstract, pin order and the constraints of each mode in one call, then one call for
-# each corner's parasitics and timing model, so that no model is written with another corner's Liberty loaded
+# each corner's parasitics and timing model, so that no model is written with another corner's Liberty loaded,
+# and one that completes the model from what the call before measured on the layout
 $(VIEWS) &: $(STAMPS)/views.inputs
 	@mkdir -p $(BUILD)/views
 	$(LAYOUT) -log $(BUILD)/8_views.log flow/views.tcl > /dev/null
 	CORNER=ss $(LAYOUT) -log $(BUILD)/8_views_ss.log flow/views.tcl > /dev/null
+	CORNER=ss $(LAYOUT) -log $(BUILD)/8_model_ss.log flow/model.tcl > /dev/null
 	CORNER=ff $(LAYOUT) -log $(BUILD)/8_views_ff.log flow/views.tcl > /dev/null
+	CORNER=ff $(LAYOUT) -log $(BUILD)/8_model_ff.log flow/model.tcl > /dev/null
 
 # pictures of each saved layout, drawn from its DEF
 pictures: $(patsubst %.def,%.png,$(wildcard $(BUILD)/[0-9]_*.def))

@@ -6,10 +6,11 @@ if {[info exists ::env(CORNER)]} {
 source flow/libraries.tcl
 read_db $build/6_eco.odb
 source $platform/setRC.tcl
-set views $build/views
+set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$build/views"}]
 file mkdir $views
-set view_constraints $build/view_constraints
+set view_constraints [expr {[info exists ::env(VIEWS_OUT)] ? "$views/constraints" : "$build/view_constraints"}]
 file mkdir $view_constraints
+set constraint_folder [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set ::clock_tree_built 1
 
 # Each timing model is written in a session of its own with only its corner's Liberty loaded, because with both
@@ -21,7 +22,7 @@ if {[info exists ::env(CORNER)]} {
   # is written from a copy of the functional constraints without the line that sets the drivers.
   set model_constraints $view_constraints/$corner
   file mkdir $model_constraints
-  foreach path [glob constraints/*.sdc] {
+  foreach path [glob $constraint_folder/*.sdc] {
     set file [open $path]
     set lines [split [read $file] \n]
     close $file
@@ -44,7 +45,153 @@ if {[info exists ::env(CORNER)]} {
   write_spef $views/uopc_$corner.spef
   read_spef $views/uopc_$corner.spef
 
-  write_timing_model -library_name uopc_$corner -cell_name uopc $views/uopc_$corner.lib
+  write_timing_model -library_name uopc_$corner -cell_name uopc $model_constraints/uopc_$corner.lib
+
+  # The tool writes the register-to-output arcs without the block's derates, and clock tree delays of its own
+  # choosing, so the model would read better than flat timing of the layout. What the model needs instead is
+  # measured here, and flow/model.tcl writes it into the corner's Liberty: the ratio of each output's derated
+  # to its plain arrival, and each clock's derated arrival at the register that its port budgets count from.
+  set references {}
+  foreach line [split $written \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  dict for {clock pins} $references {
+    if {[dict size $pins] != 1} {
+      error "the ports of clock $clock count from [dict size $pins] registers: [dict keys $pins]"
+    }
+    dict set references $clock [lindex [dict keys $pins] 0]
+  }
+
+  # transitions at which each clock pin's tree delays are tabled
+  set file [open $model_constraints/uopc_$corner.lib]
+  set model [split [read $file] \n]
+  close $file
+  set templates {}
+  set transitions {}
+  set template ""
+  set pin ""
+  foreach line $model {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+    } elseif {$template ne "" && [regexp {^\s*variable_2\s*:} $line]} {
+      set template ""
+    } elseif {$template ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+      dict set templates $template [split $index ,]
+      set template ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*m(in|ax)_clock_tree_path} $line]} {
+      set tree_pin $pin
+    } elseif {[info exists tree_pin] && [regexp {^\s*cell_(?:rise|fall)\((\w+)\)} $line -> name]} {
+      if {![dict exists $templates $name]} {
+        error "the clock tree delays of $tree_pin have no table over the input transition alone"
+      }
+      dict set transitions $tree_pin [dict get $templates $name]
+      unset tree_pin
+    }
+  }
+
+  set insertion {}
+  dict for {clock pin} $references {
+    if {![dict exists $transitions $clock]} {
+      error "the model states no clock tree delays for $clock"
+    }
+    if {![regexp -line "^create_clock -name $clock -period (\\S+)( -waveform \\{(\\S+) (\\S+)\\})? \\\[get_ports \\{$clock\\}\\\]\$" \
+        $written -> period waveform rise fall]} {
+      error "the constraints give clock $clock no period on its port"
+    }
+    if {$waveform eq ""} {
+      set rise 0
+      set fall [expr {$period / 2.0}]
+    }
+    foreach transition [dict get $transitions $clock] {
+      set_input_transition $transition [get_ports $clock]
+      foreach {property edge} [list arrival_min_rise $rise arrival_min_fall $fall arrival_max_rise $rise arrival_max_fall $fall] {
+        dict lappend insertion "$clock $property" [expr {[get_property [get_pins $pin] $property] - $edge}]
+      }
+    }
+    set_input_transition 0 [get_ports $clock]
+  }
+
+  set outputs [get_ports -quiet * -filter "direction == output"]
+  set derated {}
+  foreach port $outputs {
+    foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+      if {![catch {get_property $port $property} arrival]} {
+        dict set derated [get_name $port] $property $arrival
+      }
+    }
+  }
+  unset_timing_derate
+  set ratios {}
+  foreach port $outputs {
+    foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+      if {[catch {get_property $port $property} plain] || ![dict exists $derated [get_name $port] $property]} {
+        continue
+      }
+      if {[string is double -strict $plain] && $plain > 0} {
+        dict set ratios [get_name $port] $property [expr {[dict get $derated [get_name $port] $property] / $plain}]
+      }
+    }
+  }
+
+  # Each input's driver is timed over the port wire of the layout, plain, so that the model can make up for the
+  # lumped pin capacitance that a driver outside will see in its place.
+  set clock_ports [dict keys $references]
+  set drivers {}
+  foreach path [glob $constraint_folder/*.sdc] {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {![regexp {^\s*set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+(.+)$} $line -> cell cell_pin objects]} {
+        continue
+      }
+      foreach port [subst $objects] {
+        if {[get_name $port] ni $clock_ports} {
+          dict set drivers [get_name $port] [list $cell $cell_pin]
+        }
+      }
+    }
+    close $file
+  }
+  # The port's own arrival leaves the driver out, so the driver is timed at the pins that the port wire reaches.
+  proc port_loads {port} {
+    return [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  }
+  set undriven {}
+  foreach port [get_ports [dict keys $drivers]] {
+    foreach load [port_loads $port] {
+      foreach property {arrival_min_rise arrival_min_fall} {
+        dict set undriven [get_name $port] [get_full_name $load] $property [get_property $load $property]
+      }
+    }
+  }
+  dict for {port driver} $drivers {
+    set_driving_cell -lib_cell [lindex $driver 0] -pin [lindex $driver 1] [get_ports $port]
+  }
+  foreach port [get_ports [dict keys $drivers]] {
+    set name [get_name $port]
+    set delays {}
+    foreach load [port_loads $port] {
+      foreach property {arrival_min_rise arrival_min_fall} {
+        set before [dict get $undriven $name [get_full_name $load] $property]
+        set after [get_property $load $property]
+        # no hold path, as on the resets and scan inputs
+        if {"INF" in [list $before $after]} continue
+        dict lappend delays $property [expr {$after - $before}]
+      }
+    }
+    if {[dict size $delays] == 2} {
+      dict lappend drivers $name [tcl::mathfunc::min {*}[dict get $delays arrival_min_rise]] \
+        [tcl::mathfunc::min {*}[dict get $delays arrival_min_fall]]
+    }
+  }
+
+  set file [open $model_constraints/layout.tcl w]
+  puts $file [list set ratios $ratios]
+  puts $file [list set insertion $insertion]
+  puts $file [list set drivers $drivers]
+  close $file
 } else {
   # netlist and abstract
   write_verilog $views/uopc.v
