@@ -1,10 +1,4 @@
-proc net_of {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  $iterm getNet
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
 proc connect {inst pin net} {
   [$inst findITerm $pin] connect $net
@@ -15,36 +9,6 @@ proc scan_flops {} {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
     set inst
   }
-}
-
-# clock domain of each flop, traced back through buffers, inverters and clock gates to its port
-proc clock_port {net} {
-  global clock_ports
-  set start $net
-  if {[info exists clock_ports($start)]} {
-    return $clock_ports($start)
-  }
-  set port ""
-  while {$net ne "NULL"} {
-    set bterm [$net get1stBTerm]
-    if {$bterm ne "NULL"} {
-      set port [$bterm getName]
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [net_of $inst CLK]
-    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
-      set net [net_of $inst A]
-    } else {
-      break
-    }
-  }
-  set clock_ports($start) $port
-  return $port
 }
 
 # Flops whose output only feeds the next flop, through at most three gates that feed nothing else

@@ -469,6 +469,9 @@ proc kind_of {inst} {
   return $kinds($master)
 }
 
+# clock tracing shared with the scan stitching of the flow
+source [file join [file dirname [info script]] .. flow clock_port.tcl]
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -476,14 +479,6 @@ proc output_net {inst} {
     }
   }
   return NULL
-}
-
-proc input_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  $iterm getNet
 }
 
 # SI pins and scan outputs reached from a net, with the inversions, latches and logic cells on the way;
@@ -542,32 +537,6 @@ proc scan_loads {net allow_logic} {
     }
   }
   return $found
-}
-
-proc clock_port {net} {
-  global clock_ports
-  set start $net
-  if {[info exists clock_ports($start)]} {
-    return $clock_ports($start)
-  }
-  set port ""
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    set bterm [$net get1stBTerm]
-    if {$bterm ne "NULL"} {
-      set port [$bterm getName]
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    switch [kind_of $inst] {
-      gate { set net [input_net $inst CLK] }
-      buffer - inverter { set net [input_net $inst A] }
-      default { set net NULL }
-    }
-  }
-  set clock_ports($start) $port
-  return $port
 }
 
 set chain_count [setting scan_chains]
@@ -639,7 +608,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$first eq ""} {
       set first $target
     }
-    set flop_domain [clock_port [input_net $target CLK]]
+    set flop_domain [clock_port [net_of $target CLK]]
     if {$flop_domain eq ""} {
       lappend chain_faults "[$target getName] has no clock from a port"
     }

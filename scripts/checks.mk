@@ -4,6 +4,13 @@ CHECK_DEF ?= $(BUILD)/final/uopc.def
 CHECK_SCAN_DEF ?= $(BUILD)/3_scan.def
 CHECK_NETLIST ?= $(BUILD)/final/uopc.v
 
+# $(call LOGGED,LOG,COMMAND) runs a check into its log and adds the exit status, so that the report stays for
+# the rules that read it whatever the outcome. $(call MUST_FAIL,LOG,PATTERNS) holds a run on a planted fault
+# to its purpose: it must not end cleanly, and its log must hold each pattern (single-quoted).
+LOGGED = $(2) > $(1) 2>&1; echo "exit status $$?" >> $(1)
+MUST_FAIL = ! grep -qx 'exit status 0' $(1) && for pattern in $(2); do grep -q -- "$$pattern" $(1) || \
+  { echo "$(1) holds no line like $$pattern"; exit 1; }; done
+
 .PHONY: checks check-floorplan check-floorplan-faults check-scan-shift check-scan-shift-faults
 checks: check-floorplan check-scan-shift check-four-state check-slvt-share
 
@@ -14,7 +21,7 @@ FLOORPLAN_CHECK = BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=flow/sett
 # The log keeps the exit status, so that the chain table is there for the shift simulation even when a
 # check fails.
 $(CHECKS)/floorplan/check.log $(CHECKS)/floorplan/scan_chains.tsv &: $(CHECK_DEF) $(CHECK_SCAN_DEF) \
-    scripts/check_floorplan.tcl flow/settings.tcl
+    scripts/check_floorplan.tcl flow/clock_port.tcl flow/settings.tcl
 	@mkdir -p $(CHECKS)/floorplan
 	@rm -f $(CHECKS)/floorplan/scan_chains.tsv
 	-DEF=$(CHECK_DEF) SCAN_REPORT=$(CHECKS)/floorplan/scan_chains.tsv $(FLOORPLAN_CHECK) \
@@ -25,18 +32,13 @@ check-floorplan: $(CHECKS)/floorplan/check.log
 	@grep -E '^(PASS|FAIL|  |[0-9]+ checks|scan links|Error)' $<
 	@grep -qx 'exit status 0' $<
 
-check-floorplan-faults: $(CHECK_DEF) $(CHECK_SCAN_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_faults.sed
+check-floorplan-faults: $(CHECK_DEF) $(CHECK_SCAN_DEF) scripts/check_floorplan.tcl flow/clock_port.tcl tests/cases/floorplan_faults.sed
 	@mkdir -p $(CHECKS)/floorplan_faults
 	sed -f tests/cases/floorplan_faults.sed $(CHECK_DEF) > $(CHECKS)/floorplan_faults/layout.def
-	-DEF=$(CHECKS)/floorplan_faults/layout.def $(FLOORPLAN_CHECK) \
-	  > $(CHECKS)/floorplan_faults/check.log 2>&1; echo "exit status $$?" >> $(CHECKS)/floorplan_faults/check.log
+	-$(call LOGGED,$(CHECKS)/floorplan_faults/check.log,DEF=$(CHECKS)/floorplan_faults/layout.def $(FLOORPLAN_CHECK))
 	@grep -E '^(FAIL|  chain 3 )' $(CHECKS)/floorplan_faults/check.log
-	@! grep -qx 'exit status 0' $(CHECKS)/floorplan_faults/check.log
-	@grep -q '^FAIL outline' $(CHECKS)/floorplan_faults/check.log
-	@grep -q '^FAIL macro orientation' $(CHECKS)/floorplan_faults/check.log
-	@grep -q '^FAIL pin sides' $(CHECKS)/floorplan_faults/check.log
-	@grep -q '^FAIL routing layers' $(CHECKS)/floorplan_faults/check.log
-	@grep -q '^  chain 3 ' $(CHECKS)/floorplan_faults/check.log
+	@$(call MUST_FAIL,$(CHECKS)/floorplan_faults/check.log,'^FAIL outline' '^FAIL macro orientation' \
+	  '^FAIL pin sides' '^FAIL routing layers' '^  chain 3 ')
 	@echo "the floorplan check fails on the edited layout, as it must"
 
 # scan shift through every chain
@@ -69,8 +71,7 @@ check-scan-shift: $(SHIFT_INPUTS)
 	@mkdir -p $(CHECKS)/scan_shift
 	$(CHAIN_HEADER) $(CHECKS)/floorplan/scan_chains.tsv > $(CHECKS)/scan_shift/scan_chains.svh
 	@$(call shift_file_list,$(CHECKS)/scan_shift)
-	-$(call GATE_SIMULATION,$(CHECKS)/scan_shift/files.f,scan_shift_tb) > $(CHECKS)/scan_shift/sim.log 2>&1; \
-	  echo "exit status $$?" >> $(CHECKS)/scan_shift/sim.log
+	-$(call LOGGED,$(CHECKS)/scan_shift/sim.log,$(call GATE_SIMULATION,$(CHECKS)/scan_shift/files.f,scan_shift_tb))
 	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(CHECKS)/scan_shift/sim.log
 	@grep -qx 'exit status 0' $(CHECKS)/scan_shift/sim.log
 	@grep -qx '16 passed, 0 failed' $(CHECKS)/scan_shift/sim.log
@@ -80,12 +81,9 @@ check-scan-shift-faults: $(SHIFT_INPUTS) tests/cases/scan_shift_faults.awk
 	awk -f tests/cases/scan_shift_faults.awk $(CHECKS)/floorplan/scan_chains.tsv | $(CHAIN_HEADER) \
 	  > $(CHECKS)/scan_shift_faults/scan_chains.svh
 	@$(call shift_file_list,$(CHECKS)/scan_shift_faults)
-	-$(call GATE_SIMULATION,$(CHECKS)/scan_shift_faults/files.f,scan_shift_tb) > $(CHECKS)/scan_shift_faults/sim.log 2>&1; \
-	  echo "exit status $$?" >> $(CHECKS)/scan_shift_faults/sim.log
+	-$(call LOGGED,$(CHECKS)/scan_shift_faults/sim.log,$(call GATE_SIMULATION,$(CHECKS)/scan_shift_faults/files.f,scan_shift_tb))
 	@grep -E '^FAIL chain [34]:' $(CHECKS)/scan_shift_faults/sim.log
-	@! grep -qx 'exit status 0' $(CHECKS)/scan_shift_faults/sim.log
-	@grep -q '^FAIL chain 3:' $(CHECKS)/scan_shift_faults/sim.log
-	@grep -q '^FAIL chain 4:' $(CHECKS)/scan_shift_faults/sim.log
+	@$(call MUST_FAIL,$(CHECKS)/scan_shift_faults/sim.log,'^FAIL chain 3:' '^FAIL chain 4:')
 	@echo "the shift simulation fails on the wrong chain table, as it must"
 
 # routed layout against the CI gate
@@ -97,12 +95,9 @@ check-route-faults: tests/cases/route_faults.sed
 	@mkdir -p $(CHECKS)/route_faults
 	sed -f tests/cases/route_faults.sed $(BUILD)/6_eco.log > $(CHECKS)/route_faults/6_eco.log
 	printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(CHECKS)/route_faults/6_eco_drc.rpt
-	-python3 scripts/check_route.py $(CHECKS)/route_faults signoff/pending > $(CHECKS)/route_faults/check.log 2>&1; \
-	  echo "exit status $$?" >> $(CHECKS)/route_faults/check.log
-	@grep -q '^FAIL route-hold-func_ff' $(CHECKS)/route_faults/check.log
-	@grep -q '^FAIL route-drc' $(CHECKS)/route_faults/check.log
-	@grep -q '^FAIL route-slew-shift_ss' $(CHECKS)/route_faults/check.log
-	@grep -qx 'exit status 1' $(CHECKS)/route_faults/check.log
+	-$(call LOGGED,$(CHECKS)/route_faults/check.log,python3 scripts/check_route.py $(CHECKS)/route_faults signoff/pending)
+	@$(call MUST_FAIL,$(CHECKS)/route_faults/check.log,'^FAIL route-hold-func_ff' '^FAIL route-drc' \
+	  '^FAIL route-slew-shift_ss' '^exit status 1$$')
 	@echo "the route gate fails on the edited log and marker, as it must"
 
 # no control output unknown after reset, simulated in four states from an unknown start
@@ -117,8 +112,7 @@ endef
 check-four-state: $(FOUR_STATE_NETLIST) $(FOUR_STATE_INPUTS)
 	@mkdir -p $(CHECKS)/four_state
 	@$(call four_state_file_list,$(CHECKS)/four_state,$(FOUR_STATE_NETLIST))
-	-$(call GATE_SIMULATION,$(CHECKS)/four_state/files.f,four_state_tb) > $(CHECKS)/four_state/sim.log 2>&1; \
-	  echo "exit status $$?" >> $(CHECKS)/four_state/sim.log
+	-$(call LOGGED,$(CHECKS)/four_state/sim.log,$(call GATE_SIMULATION,$(CHECKS)/four_state/files.f,four_state_tb))
 	@grep -E '^(PASS|FAIL|[a-z_]+ known from)' $(CHECKS)/four_state/sim.log
 	@grep -qx 'exit status 0' $(CHECKS)/four_state/sim.log
 	@! grep -q '^FAIL' $(CHECKS)/four_state/sim.log
@@ -131,12 +125,9 @@ check-four-state-faults: $(FOUR_STATE_NETLIST) $(FOUR_STATE_INPUTS) tests/cases/
 	sed -f tests/cases/four_state_faults.sed $(FOUR_STATE_NETLIST) > $(CHECKS)/four_state_faults/uopc.v
 	@! cmp -s $(FOUR_STATE_NETLIST) $(CHECKS)/four_state_faults/uopc.v
 	@$(call four_state_file_list,$(CHECKS)/four_state_faults,$(CHECKS)/four_state_faults/uopc.v)
-	-$(call GATE_SIMULATION,$(CHECKS)/four_state_faults/files.f,four_state_tb) \
-	  > $(CHECKS)/four_state_faults/sim.log 2>&1; echo "exit status $$?" >> $(CHECKS)/four_state_faults/sim.log
+	-$(call LOGGED,$(CHECKS)/four_state_faults/sim.log,$(call GATE_SIMULATION,$(CHECKS)/four_state_faults/files.f,four_state_tb))
 	@grep -E '^(PASS|FAIL)' $(CHECKS)/four_state_faults/sim.log
-	@! grep -qx 'exit status 0' $(CHECKS)/four_state_faults/sim.log
-	@grep -q '^FAIL inv_ready unknown' $(CHECKS)/four_state_faults/sim.log
-	@grep -q '^FAIL four-state' $(CHECKS)/four_state_faults/sim.log
+	@$(call MUST_FAIL,$(CHECKS)/four_state_faults/sim.log,'^FAIL inv_ready unknown' '^FAIL four-state')
 	@echo "the four-state simulation fails on the netlist with an open ready flop, as it must"
 
 # share of SLVT among the logic cells of the final layout
@@ -149,11 +140,10 @@ check-slvt-share: $(SLVT_DEF) scripts/slvt_share.py
 check-slvt-share-faults: $(SLVT_DEF) scripts/slvt_share.py tests/cases/slvt_share_faults.sed
 	@mkdir -p $(CHECKS)/slvt_share_faults
 	sed -f tests/cases/slvt_share_faults.sed $(SLVT_DEF) > $(CHECKS)/slvt_share_faults/layout.def
-	-python3 scripts/slvt_share.py $(CHECKS)/slvt_share_faults/layout.def > $(CHECKS)/slvt_share_faults/check.log 2>&1; \
-	  echo "exit status $$?" >> $(CHECKS)/slvt_share_faults/check.log
+	-$(call LOGGED,$(CHECKS)/slvt_share_faults/check.log,python3 scripts/slvt_share.py $(CHECKS)/slvt_share_faults/layout.def)
 	@cat $(CHECKS)/slvt_share_faults/check.log
-	@grep -qx 'exit status 1' $(CHECKS)/slvt_share_faults/check.log
-	@grep -q '^FAIL slvt-share: [0-9.]*% of [0-9]* logic cells are SLVT' $(CHECKS)/slvt_share_faults/check.log
+	@$(call MUST_FAIL,$(CHECKS)/slvt_share_faults/check.log,'^exit status 1$$' \
+	  '^FAIL slvt-share: [0-9.]*% of [0-9]* logic cells are SLVT')
 	@echo "the SLVT share check fails on the layout with SLVT inverters and buffers, as it must"
 
 # idle against full standard-cell power
@@ -209,23 +199,21 @@ check-idle-power: $(POWER_LOGS) scripts/idle_power.py
 
 # The workload's activity given as the idle one must fail the ratio, and a dump of the ports alone the
 # annotated share.
+POWER_FAULTS = $(CHECKS)/power_faults
+POWER_WORKLOAD = $(CHECKS)/power/workload/activity.vcd
 check-idle-power-faults: $(POWER_LOGS) $(POWER_ACTIVITY) \
     scripts/idle_power.tcl scripts/idle_power.py tests/cases/idle_power_faults.awk
 	@mkdir -p $(CHECKS)/power_faults
-	-$(call IDLE_POWER,$(POWER_LIMIT_CORNER),idle,$(CHECKS)/power/workload/activity.vcd,$(CHECKS)/power_faults/swapped.spef) \
-	  > $(CHECKS)/power_faults/swapped.log 2>&1; echo "exit status $$?" >> $(CHECKS)/power_faults/swapped.log
+	-$(call LOGGED,$(POWER_FAULTS)/swapped.log,$(call IDLE_POWER,$(POWER_LIMIT_CORNER),idle,$(POWER_WORKLOAD),$(POWER_FAULTS)/swapped.spef))
 	@rm -f $(CHECKS)/power_faults/swapped.spef
-	-python3 scripts/idle_power.py --limit-pct $(IDLE_POWER_LIMIT_PCT) --limit-corner $(POWER_LIMIT_CORNER) \
-	  $(CHECKS)/power_faults/swapped.log $(filter-out %/$(POWER_LIMIT_CORNER)_idle.log,$(POWER_LOGS)) \
-	  > $(CHECKS)/power_faults/swapped_table.log 2>&1; echo "exit status $$?" >> $(CHECKS)/power_faults/swapped_table.log
+	-$(call LOGGED,$(CHECKS)/power_faults/swapped_table.log,python3 scripts/idle_power.py \
+	  --limit-pct $(IDLE_POWER_LIMIT_PCT) --limit-corner $(POWER_LIMIT_CORNER) \
+	  $(CHECKS)/power_faults/swapped.log $(filter-out %/$(POWER_LIMIT_CORNER)_idle.log,$(POWER_LOGS)))
 	awk -f tests/cases/idle_power_faults.awk $(CHECKS)/power/idle/activity.vcd > $(CHECKS)/power_faults/ports.vcd
-	-$(call IDLE_POWER,$(POWER_LIMIT_CORNER),idle,$(CHECKS)/power_faults/ports.vcd,$(CHECKS)/power_faults/ports.spef) \
-	  > $(CHECKS)/power_faults/ports.log 2>&1; echo "exit status $$?" >> $(CHECKS)/power_faults/ports.log
+	-$(call LOGGED,$(POWER_FAULTS)/ports.log,$(call IDLE_POWER,$(POWER_LIMIT_CORNER),idle,$(POWER_FAULTS)/ports.vcd,$(POWER_FAULTS)/ports.spef))
 	@rm -f $(CHECKS)/power_faults/ports.spef $(CHECKS)/power_faults/ports.vcd
 	@grep -E '^(FAIL|[a-z]+ +[0-9])' $(CHECKS)/power_faults/swapped_table.log
 	@grep -E '^activity|annotates' $(CHECKS)/power_faults/ports.log
-	@! grep -qx 'exit status 0' $(CHECKS)/power_faults/swapped_table.log
-	@grep -q '^FAIL idle power at $(POWER_LIMIT_CORNER): 100.0% of full load' $(CHECKS)/power_faults/swapped_table.log
-	@! grep -qx 'exit status 0' $(CHECKS)/power_faults/ports.log
-	@grep -q 'annotates [0-9.]*% of the pins, under $(MIN_ANNOTATED_PCT)%' $(CHECKS)/power_faults/ports.log
+	@$(call MUST_FAIL,$(CHECKS)/power_faults/swapped_table.log,'^FAIL idle power at $(POWER_LIMIT_CORNER): 100.0% of full load')
+	@$(call MUST_FAIL,$(CHECKS)/power_faults/ports.log,'annotates [0-9.]*% of the pins, under $(MIN_ANNOTATED_PCT)%')
 	@echo "the idle power check fails on the swapped and the thinned activity, as it must"
