@@ -25,7 +25,12 @@ proc examples {items} {
   return " ([join [lrange $items 0 3] {; }][expr {[llength $items] > 4 ? "; ..." : ""}])"
 }
 
-foreach variable {VIEWS DEF SETTINGS PLATFORM_DIR WORK CORNER} {
+# The top must neither pass a path that fails nor repair one that passes, so a model's port slack may read at
+# most 2 ps better and 25 ps worse than flat timing of the layout.
+set model_optimism 2.0
+set model_pessimism 25.0
+
+foreach variable {VIEWS DEF SETTINGS PLATFORM_DIR WORK CORNER FLAT} {
   if {![info exists ::env($variable)]} {
     stop "$variable is not set"
   }
@@ -330,6 +335,9 @@ set sdc_commands {create_clock set_clock_uncertainty set_input_delay set_output_
 set objects {}
 proc record_ignored {command args} {
   dict incr ::ignored $command
+  if {$command eq "set_timing_derate"} {
+    lappend ::derates $args
+  }
 }
 proc record_object {kind args} {
   set names [lindex $args end]
@@ -343,6 +351,7 @@ proc record_command {command args} {
 proc record_file {path} {
   set ::recorded {}
   set ::ignored {}
+  set ::derates {}
   set sdc [interp create]
   foreach command {current_design set_propagated_clock set_timing_derate} {
     $sdc alias $command record_ignored $command
@@ -504,9 +513,8 @@ foreach entry $recorded {
   }
 }
 
-# wrapper constraints: the block's clocks on the wrapper's ports, each port's budget from the ideal clock edge
-# With ideal clocks the timer clocks the model's registers at the edge itself and takes its insertion delay off
-# the checks at its pins, which is how a budget counted from the clock arrival at the block's registers reads.
+# wrapper constraints, as the top times the block: the block's clocks propagated to its pins, and the drivers,
+# loads, case analysis and port exceptions as handed over
 proc object_list {names} {
   return "\[get_ports {[join $names { }]}\]"
 }
@@ -518,20 +526,6 @@ dict for {clock spec} $clocks {
   dict for {side value} [expr {[dict exists $uncertainty $clock] ? [dict get $uncertainty $clock] : {}}] {
     puts $file "set_clock_uncertainty $side $value \[get_clocks $clock\]"
   }
-}
-set groups {}
-dict for {port directions} $budgets {
-  dict for {direction sides} $directions {
-    dict for {side value} $sides {
-      lassign $value clock delay
-      dict lappend groups [list $direction $side $clock $delay] $port
-    }
-  }
-}
-dict for {key ports} $groups {
-  lassign $key direction side clock delay
-  set command [expr {$direction eq "in" ? "set_input_delay" : "set_output_delay"}]
-  puts $file "$command -$side -clock $clock -add_delay $delay [object_list $ports]"
 }
 set driver_groups {}
 dict for {port driver} $drivers {
@@ -550,25 +544,127 @@ dict for {load ports} $load_groups {
 dict for {port value} $cases {
   puts $file "set_case_analysis $value [object_list $port]"
 }
-foreach exception $port_exceptions {
+# an exception at the ports as a command, its ends either as objects or, for the log, counted and named
+proc exception_text {exception ends_as} {
   lassign $exception command options positional
   set words [list $command]
   dict for {option value} $options {
     if {$option in {-from -to -through}} {
       set ends [members [list $value]]
       set kind [lindex $ends 0 0]
-      lappend words $option "\[get_${kind}s {[join [lmap end $ends { lindex $end 1 }] { }]}\]"
-    } elseif {$value eq "1" && $option ni $valued} {
+      if {$ends_as eq "objects"} {
+        lappend words $option "\[get_${kind}s {[join [lmap end $ends { lindex $end 1 }] { }]}\]"
+      } else {
+        lappend words $option [format "%d %ss (%s%s)" [llength $ends] $kind [join [lmap end [lrange $ends 0 2] { lindex $end 1 }] {, }] \
+          [expr {[llength $ends] > 3 ? ", ..." : ""}]]
+      }
+    } elseif {$value eq "1" && $option ni $::valued} {
       lappend words $option
     } else {
       lappend words $option $value
     }
   }
-  puts $file [join [concat $words $positional] { }]
+  return [join [concat $words $positional] { }]
+}
+foreach exception $port_exceptions {
+  puts $file [exception_text $exception objects]
+}
+puts $file "set_propagated_clock \[all_clocks\]"
+
+# The top derates its own cells and nets as the block does, but not the model, whose arcs carry the block's
+# derates already. Derates on the block's own library cells have nothing to match here.
+set top_derates 0
+foreach arguments $derates {
+  if {[string is double -strict [lindex $arguments end]]} {
+    puts $file "set_timing_derate [join $arguments { }]"
+    incr top_derates
+  }
+}
+foreach side {-early -late} {
+  puts $file "set_timing_derate $side 1.0 \[get_cells u_uopc\]"
 }
 close $file
 if {[catch {read_sdc $wrapper_sdc} message]} {
   stop "cannot read the wrapper constraints $wrapper_sdc: $message"
+}
+
+# insertion delay of each clock, from the model's clock tree delays at the transition that its pin sees
+proc table_value {indexes values transition} {
+  if {[llength $indexes] != [llength $values] || [llength $values] == 0} {
+    stop "a clock tree table of the model has [llength $indexes] indexes and [llength $values] values"
+  }
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $indexes] - 2}]
+  for {set i 0} {$i < $last && $transition > [lindex $indexes [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $indexes $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
+}
+set file [open $views/uopc_$corner.lib]
+set templates {}
+set trees {}
+set template ""
+set pin ""
+set tree ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+  } elseif {$template ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+    dict set templates $template [split $index ,]
+    set template ""
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set tree ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(m(?:in|ax))_clock_tree_path} $line -> tree]} {
+  } elseif {$tree ne "" && [regexp {^\s*cell_rise\((\w+)\)} $line -> table]} {
+  } elseif {$tree ne "" && [regexp {^\s*values\("([^"]*)"\);} $line -> values]} {
+    dict set trees $pin $tree [list [expr {$table eq "scalar" ? {0} : [dict get $templates $table]}] [split $values ,]]
+    set tree ""
+  }
+}
+close $file
+set insertion {}
+dict for {clock spec} $clocks {
+  set pin [lindex $spec 2]
+  if {![dict exists $trees $pin min] || ![dict exists $trees $pin max]} {
+    stop "the model states no clock tree delays for its pin $pin"
+  }
+  set transition [get_property [get_pins u_uopc/$pin] slew_max]
+  foreach tree {min max} {
+    dict set insertion $clock $tree [table_value {*}[dict get $trees $pin $tree] $transition]
+  }
+  puts [format "insertion delay of %s at %.1f ps transition: min %.1f, max %.1f ps" $clock $transition \
+    [dict get $insertion $clock min] [dict get $insertion $clock max]]
+}
+
+# Each budget counts from the clock at the block's pin plus the model's insertion delay, late where the outside
+# register launches or the block captures late, early otherwise.
+set delays_sdc $work/uopc_wrapper_delays.sdc
+set file [open $delays_sdc w]
+set groups {}
+dict for {port directions} $budgets {
+  dict for {direction sides} $directions {
+    dict for {side value} $sides {
+      lassign $value clock delay
+      dict lappend groups [list $direction $side $clock $delay] $port
+    }
+  }
+}
+dict for {key ports} $groups {
+  lassign $key direction side clock delay
+  if {$direction eq "in"} {
+    set command set_input_delay
+    set shifted [expr {$delay + [dict get $insertion $clock $side]}]
+  } else {
+    set command set_output_delay
+    set shifted [expr {$delay - [dict get $insertion $clock [expr {$side eq "max" ? "min" : "max"}]]}]
+  }
+  puts $file [format "%s -%s -clock %s -reference_pin \[get_pins u_uopc/%s\] -add_delay %.3f %s" $command $side $clock \
+    [lindex [dict get $clocks $clock] 2] $shifted [object_list $ports]]
+}
+close $file
+if {[catch {read_sdc $delays_sdc} message]} {
+  stop "cannot read the wrapper's port delays $delays_sdc: $message"
 }
 
 # budgets and slack by interface
@@ -615,6 +711,7 @@ foreach exception $port_exceptions {
 }
 
 set unbudgeted {}
+set model_slacks {}
 foreach {interface patterns} $interfaces {
   set inputs {}
   set outputs {}
@@ -649,6 +746,7 @@ foreach {interface patterns} $interfaces {
       continue
     }
     set slack [tcl::mathfunc::min {*}$slacks]
+    dict set model_slacks $interface $check $slack
     if {$slack < 0} {
       set pass 0
     }
@@ -663,26 +761,38 @@ foreach {interface patterns} $interfaces {
   }
   result $pass "budget $interface $corner" "[join $texts {; }]; worst slack [join $figures {, }] ps"
 }
+# model against flat timing of the same layout, setup at the slow corner and hold at the fast one
+# A model may read somewhat worse than the layout, never better: the top would pass a path that fails.
+set flat_check [dict get {ss setup ff hold} $corner]
+set file [open [input_file $::env(FLAT)]]
+set flat_log [read $file]
+close $file
+if {![regexp -line {^exit status 0$} $flat_log]} {
+  stop "the flat port timing in $::env(FLAT) did not end cleanly"
+}
+foreach interface {lookup fill invalidate delivery APB} {
+  if {![regexp -line "^flat $interface $corner: .*worst slack setup (\\S+), hold (\\S+) ps\$" $flat_log -> flat_setup flat_hold]} {
+    stop "$::env(FLAT) gives no $flat_check slack of the $interface interface at $corner"
+  }
+  set flat [set flat_$flat_check]
+  if {![dict exists $model_slacks $interface $flat_check]} {
+    result 0 "model against flat $interface $corner $flat_check" "the model times no $flat_check path of the interface"
+    continue
+  }
+  set model [dict get $model_slacks $interface $flat_check]
+  set difference [expr {$model - $flat}]
+  result [expr {$difference <= $model_optimism && $difference >= -$model_pessimism}] "model against flat $interface $corner $flat_check" \
+    [format "model %+.1f, flat %+.1f, model minus flat %+.1f ps (from %+g to %+g)" $model $flat $difference -$model_pessimism $model_optimism]
+}
+
 result [expr {[llength $unbudgeted] == 0}] "ports with a budget" \
   "[llength $unbudgeted] functional ports without a delay or case analysis in $constraints[examples $unbudgeted]"
 
 foreach exception $port_exceptions {
-  lassign $exception command options positional
-  set words [list $command]
-  dict for {option value} $options {
-    if {$option in {-from -to -through}} {
-      set ends [members [list $value]]
-      lappend words $option [format "%d %ss (%s)" [llength $ends] [lindex $ends 0 0] [join [lmap end [lrange $ends 0 2] { lindex $end 1 }] {, }][expr {[llength $ends] > 3 ? ", ..." : ""}]]
-    } elseif {$value eq "1" && $option ni $valued} {
-      lappend words $option
-    } else {
-      lappend words $option $value
-    }
-  }
-  puts "kept at the ports: [join [concat $words $positional] { }]"
+  puts "kept at the ports: [exception_text $exception counted]"
 }
-puts [format "left out: %d exceptions on inner pins and cells, %d derates and %d propagated clocks of the block's own timing" \
-  $inner_exceptions [expr {[dict exists $ignored set_timing_derate] ? [dict get $ignored set_timing_derate] : 0}] \
+puts [format "left out: %d exceptions on inner pins and cells, %d derates on the block's own cells and %d propagated clocks of the block's own timing" \
+  $inner_exceptions [expr {[llength $derates] - $top_derates}] \
   [expr {[dict exists $ignored set_propagated_clock] ? [dict get $ignored set_propagated_clock] : 0}]]
 puts [format "%d checks, %d failed" $checks $failures]
 exit [expr {$failures > 0}]
