@@ -52,6 +52,16 @@ dict for {port driver} $drivers {
   dict set raise $port fall [expr {max(0.0, $lumped_fall - $layout_fall)}]
 }
 
+set raises [concat {*}[lmap {port edges} $raise { dict values $edges }]]
+puts [format "hold constraints of %d inputs raised by %.2f to %.2f ps" [dict size $raise] \
+  [tcl::mathfunc::min {*}$raises] [tcl::mathfunc::max {*}$raises]]
+set factors [concat {*}[lmap {port properties} $ratios { dict values $properties }]]
+puts [format "arcs of %d outputs scaled by %.4f to %.4f" [dict size $ratios] \
+  [tcl::mathfunc::min {*}$factors] [tcl::mathfunc::max {*}$factors]]
+dict for {key values} $insertion {
+  puts [format "insertion delay of %s from %.1f to %.1f ps" $key [lindex $values 0] [lindex $values end]]
+}
+
 # Output arcs take the derates, clock tree delays the arrival at the reference register, and hold constraints
 # the raise above.
 set file [open $views/uopc_$corner.lib w]
