@@ -17,12 +17,12 @@ STAMPS := $(BUILD)/stamps
 all: finish views
 
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds the hashes of the
-# inputs and is rewritten only when they differ.
+# inputs and is rewritten only when they differ. The hashes go to a file of the shell's own, because CI runs
+# two make calls side by side.
 define stamp
 $(STAMPS)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@sha256sum $(2) > $$@.$$$$$$$$ && { cmp -s $$@.$$$$$$$$ $$@ && rm $$@.$$$$$$$$ || mv $$@.$$$$$$$$ $$@; }
 endef
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS)))
