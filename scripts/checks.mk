@@ -215,5 +215,5 @@ check-idle-power-faults: $(POWER_LOGS) $(POWER_ACTIVITY) \
 	@grep -E '^(FAIL|[a-z]+ +[0-9])' $(CHECKS)/power_faults/swapped_table.log
 	@grep -E '^activity|annotates' $(CHECKS)/power_faults/ports.log
 	@$(call MUST_FAIL,$(CHECKS)/power_faults/swapped_table.log,'^FAIL idle power at $(POWER_LIMIT_CORNER): 100.0% of full load')
-	@$(call MUST_FAIL,$(CHECKS)/power_faults/ports.log,'annotates [0-9.]*% of the pins, under $(MIN_ANNOTATED_PCT)%')
+	@$(call MUST_FAIL,$(CHECKS)/power_faults/ports.log,'annotates [0-9.]*% of the pins.*under $(MIN_ANNOTATED_PCT)%')
 	@echo "the idle power check fails on the swapped and the thinned activity, as it must"
