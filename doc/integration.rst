@@ -147,16 +147,41 @@ date. The GDS comes from ``make finish``. The register map and MBIST are describ
      - Timing model, one cell ``uopc`` in library ``uopc_ss`` or ``uopc_ff``, timed in functional
        mode on the extracted layout.
      - SS, 0.63 V, 100 C; FF, 0.77 V, 0 C
-     - layout tool, one session for each corner
+     - layout tool, one session for each corner, completed by ``flow/model.tcl`` (below)
 
 Each timing model holds the setup and hold checks of the inputs, the clock-to-output arcs, the pin
 capacitances and the insertion delay of ``clk`` and ``pclk`` (``min_clock_tree_path`` and
-``max_clock_tree_path``), which the top's clock tree must allow for. For ``clk`` it is 267 to 325 ps
-at SS and 165 to 210 ps at FF at a sharp clock edge. Each corner is written in a session of its own
-with only that corner's Liberty loaded, because with both loaded the fast model's clock-to-output
-delays no longer match the layout's. The models are written from a copy of the functional
-constraints without their input drivers, so that the top's own driver is counted once, and each is
-timed on the SPEF file of its corner.
+``max_clock_tree_path``). Its arcs carry the block's own derates, 5% on cells and wires and 10% on the
+macros, as flat timing of the layout counts them. The insertion delay is the clock's arrival at the
+register that the port budgets count from, with the early derate for the min and the late derate for
+the max value. At a sharp clock edge it is 271 and 316 ps for ``clk`` at SS and 173 and 198 ps at FF,
+and 43 and 50 ps for ``pclk`` at SS and 27 and 32 ps at FF. Each corner is written in a session of
+its own with only that corner's Liberty loaded, because with both loaded the fast model's
+clock-to-output delays no longer match the layout's. The models are written from a copy of the
+functional constraints without their input drivers, so that the top's own driver is counted once,
+and each is timed on the SPEF file of its corner.
+
+The layout tool writes a model without the derates on its clock-to-output arcs, and with insertion
+delays that are neither derated nor taken at the budgets' register, so ``flow/model.tcl`` completes
+each model from what the corner's session measured on the layout. It scales each output's arcs by
+the ratio of the port's derated to its plain arrival (0.95 and 1.05 on every output, because no
+output path passes a macro), writes the insertion delays above over the table of clock transitions,
+and raises each input's hold checks by what the pin, seen as a lumped capacitance, adds to the delay
+of the specified driver against the block's port wire, whose resistance hides part of the load
+(0.07 to 8.60 ps at SS, 0 to 5.26 ps at FF). Without the raise an outside driver would read slower
+into the model than into the layout, and hold would read better than it is.
+
+Timing the models at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times a model with its clocks propagated to the block's ``clk`` and ``pclk`` pins. The
+model's arcs count from those pins and hold the block's own tree. The top's registers that talk to the
+block are balanced to the pin's arrival plus the model's insertion delay, which is the edge that the
+budgets count from. The top sets its own derates on its own cells and wires, and not on the model's
+instance (``set_timing_derate -early 1.0`` and ``-late 1.0`` on it), because the arcs already carry the
+block's derates. Each model is timed in a session of its own, like its writing: with both loaded in
+one session, the open timer took the fast model's insertion delay from the slow library, and delivery
+hold at FF read -26.4 ps in place of +68.8 ps (layout of commit e5a14b9).
 
 The constraints are written by the layout tool rather than copied, because the sources in
 ``constraints/`` are Tcl that resolves objects and port budgets through the sign-off helper. The
@@ -229,70 +254,79 @@ input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loads 4 fF. Delivery 
 budget because rename sits farther away. Its outputs leave from the result queue's flops.
 
 The table below gives the worst slack at the ports of each interface in two ways, on the views that
-``make views`` writes from the release layout. The model columns time the models in a wrapper with
-ideal clocks and the budgets above (``make check-views``). The flat columns time the routed netlist
-``uopc.v`` with the corner's SPEF and ``uopc_func.sdc`` as written, with propagated clocks and the
-block's derates, one corner a session (``make flat-ports``). That file counts the budgets from one
-register near the mean clock arrival, and the timer derates that register's clock path like any
-other. Both run in the layout tool.
+``make views`` writes from the release layout, both in the layout tool. The model columns time the
+models in a wrapper as the top does (above), with the budgets, drivers and loads of ``uopc_func.sdc``
+(``make check-views``). The flat columns time the routed netlist ``uopc.v`` with the corner's SPEF
+and ``uopc_func.sdc`` as written, with propagated clocks and the block's derates, one corner a
+session (``make flat-ports``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 16 14 14 14 14 14 14
 
    * - Interface
      - Setup at SS, model
      - Setup at SS, flat
+     - Difference
      - Hold at FF, model
      - Hold at FF, flat
+     - Difference
    * - lookup
-     - 104.4 ps
-     - 50.3 ps
-     - 49.4 ps
-     - 8.0 ps
+     - +50.4
+     - +50.3
+     - +0.1
+     - +9.4
+     - +8.0
+     - +1.4
    * - fill
-     - 129.7 ps
-     - 65.8 ps
-     - 45.8 ps
-     - 7.0 ps
+     - +53.2
+     - +65.8
+     - -12.6
+     - +7.6
+     - +7.0
+     - +0.6
    * - invalidate
-     - 113.3 ps
-     - 57.5 ps
-     - 54.3 ps
-     - 15.5 ps
+     - +56.2
+     - +57.5
+     - -1.3
+     - +16.0
+     - +15.5
+     - +0.5
    * - delivery
-     - 94.4 ps
-     - 25.6 ps
-     - 63.1 ps
-     - 24.5 ps
+     - +7.7
+     - +25.6
+     - -17.9
+     - +24.7
+     - +24.5
+     - +0.2
    * - APB
-     - 4880.6 ps
-     - 4873.0 ps
-     - 29.7 ps
-     - 25.4 ps
+     - +4872.7
+     - +4873.0
+     - -0.3
+     - +25.5
+     - +25.4
+     - +0.1
 
-On the core clock the models read 54 to 69 ps better than flat timing in setup and 39 to 41 ps better
-in hold. With ideal clocks the timer clocks the model's registers at the clock edge itself and takes
-the model's insertion delay off its checks and arcs, so the derates of the block's clock paths, about
-330 ps long at SS, and the distance of the reference register from the mean arrival drop out. The
-split between the two was not measured path by path. On the APB clock, whose tree is short, the two
-agree within 8 ps. The worst flat setup, delivery at +25.6 ps, is the result queue's read slot
-through the output mux to ``dlv_uops[177]``, captured at the reference register with the early
-derate on its clock path.
+Slacks in ps. A model reads at most 1.4 ps better than flat timing, and at most 17.9 ps worse. The
+views check fails where a model reads more than 2 ps better or 25 ps worse than flat timing at any of
+these interfaces, so the top neither passes a path that fails in the layout nor repairs one that
+passes. The models read worse at the fill and delivery outputs because flat timing credits the clock
+path that the launching register shares with the budgets' register (18.1 ps on the worst delivery
+path), which a model cannot see. How the models' earlier figures split into their causes is given in
+the run record of release 1.0.1.
 
-The sign-off run judges the block's ports flat as well, from a reference register that it picks in
-its own session (``u_queue.g_entry[3].entry_word[237]`` at SS, where ``uopc_func.sdc`` names
-``u_lookup.g_way[3].data1_word[144]``). Its worst slacks from the input ports differ from the flat
-columns by up to 6 ps, and fill hold at FF is +4.3 ps there. OpenROAD's timer, given the same files,
-does not derate the reference register's clock path and read delivery setup at +56.5 ps; the figures
-above are the layout tool's.
-
-The top should therefore keep 70 ps of setup and 45 ps of hold margin at the block's core-clock
-ports when it times with the models, until its own clock tree is built, and judge the boundary by
-flat timing, where fill hold at FF is 7.0 ps. Each model must be timed in a session of its own, like
-its writing: with both loaded in one session, the open timer took the fast model's insertion delay
-from the slow library, and delivery hold at FF read -26.4 ps in place of +68.8 ps (layout of commit
-e5a14b9).
+The two timers on the machine read the same flat files differently at outputs. For an output's setup
+check, OpenROAD's timer takes the late clock arrival at the budgets' register as the capture edge (349.3
+ps at SS) where the early one (300.2 ps) bounds it, and credits no shared clock path. It reads delivery
+setup at +56.5 ps, 30.9 ps better than the layout tool's +25.6 ps, and fill setup at +74.5 against +65.8
+ps, while inputs and hold agree within 0.3 ps at the core clock. At APB, whose worst hold is at an
+output, it reads hold 5.4 ps better at FF (+30.8 against +25.4 ps). The figures in this section are the
+layout tool's. The sign-off command times the ports with OpenROAD, so its figures at the outputs carry
+the same optimism: the release runs ``rel1`` and ``rel2`` read output setup at SS at +59.9 ps, at
+``dlv_uops[177]`` too. At 25.6 ps the layout tool's reading of delivery still meets the budget. The
+sign-off run also picks the budgets' register in its own session (``u_queue.g_entry[3].entry_word[237]``
+at SS, where ``uopc_func.sdc`` names ``u_lookup.g_way[3].data1_word[144]``). Its worst slacks from the
+input ports differ from the flat columns by up to 6 ps, and fill hold at FF is +4.3 ps there.
 
 Exceptions to repeat at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,11 +374,12 @@ The supply pins are ``VDD`` and ``VSS``, each 33 straps on M9, 1.6 um wide at a 
 running north to south over the core, with the two nets 5.4 um apart. They are the top layer of the
 block's M8 and M9 mesh, which carries nothing else, and the top joins them there.
 
-The limit of 3% static IR drop on each rail is shared between the block and the top, since their
-drops add. The release run ``rel1`` on the layout of commit ded1e26 gives the block 2.49% (17.5 mV
-of 0.70 V) on the worse rail, with ideal supplies on the M9 pins of each net and the macros' power
-counted as :ref:`doc-floorplan` describes. The block therefore takes 2.5% of the chip's budget on
-the worse rail, and the top's grid may drop at most 0.50% (3.5 mV) up to the block's pins.
+The limit of 3% static IR drop on each rail is shared between the block and the top, since their drops
+add. The release runs ``rel1`` and ``rel2`` on the layout of release 1.0, which release 1.0.1 keeps,
+give the block 2.49% (17.5 mV of 0.70 V) on the worse rail, with ideal supplies on the M9 pins of each
+net and the macros' power counted as :ref:`doc-floorplan` describes. The block therefore takes 2.5% of
+the chip's budget on the worse rail, and the top's grid may drop at most 0.50% (3.5 mV) up to the
+block's pins.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -354,17 +389,24 @@ its own. It compares the size of the abstract with the die of the final DEF and 
 with the pin order (names, edges, order, layers and positions), lists the supply pins, compares the
 ports of the netlist and of each SPEF file with the abstract, and runs every command of the three
 SDC files. It then links a wrapper netlist that instantiates ``uopc`` against the abstract and the
-corner's model beside the kit's cells, sets the clocks, budgets, drivers, loads and port exceptions
-of ``uopc_func.sdc`` on the wrapper's ports, and prints the budget and worst slack of each
-interface. It fails on a size or pin that differs, a command it cannot read, a port without a budget
-or a negative slack. It does not read the GDS, the body of the netlist or the nets of the SPEF
-files, and it does not time the modes ``mbist`` and ``shift``. ``make check-views-faults`` runs it
-on an abstract wider than the die, a pin order with two pins swapped and a fill budget of 600 ps, and
-passes only when all three fail.
+corner's model beside the kit's cells, and times it as the top does: clocks propagated to the
+block's pins, each budget of ``uopc_func.sdc`` counted from the pin's arrival plus the model's
+insertion delay, the drivers, loads and port exceptions of that file, and its derates on the
+wrapper's cells but not on the model. It prints the budget and worst slack of each interface and
+sets them beside the flat port timing of the same corner. It fails on a size or pin that differs, a
+command it cannot read, a port without a budget, a negative slack, or a model slack that reads more
+than 2 ps better or 25 ps worse than flat timing (setup at SS, hold at FF, at lookup, fill,
+invalidate, delivery and APB). It does not read the GDS, the body of the netlist or the nets of the
+SPEF files, and it does not time the modes ``mbist`` and ``shift``. ``make check-views-faults``
+runs it on an abstract wider than the die, a pin order with two pins swapped and a fill budget of
+600 ps, and passes only when all three fail. ``make check-views-model-faults`` writes the slow model
+again through the flow's own scripts from the constraints without their derates, and passes only
+when the check then fails at lookup and delivery. It failed at all five interfaces, with the model
+33.8 to 54.9 ps better than flat timing.
 
 ``make flat-ports`` times the netlist, the SPEF of each corner and ``uopc_func.sdc`` flat, once for
 each corner in a session of its own, and prints the worst setup and hold slack at the ports of each
-interface. It is a measurement with no bar of its own: it fails only when a file is missing or
-unreadable or an interface has no timed path, and ``make flat-ports-faults`` shows that it fails on
-constraints whose fill inputs have no input delay. Both targets run in CI and before the sign-off
-command in ``make signoff``, both in the layout tool.
+interface. Its bar is in the views check: alone it fails only when a file is missing or unreadable
+or an interface has no timed path, and ``make flat-ports-faults`` shows that it fails on constraints
+whose fill inputs have no input delay. All these targets run in CI, and the views check and flat port
+timing also before the sign-off command in ``make signoff``, all in the layout tool.

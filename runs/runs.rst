@@ -152,3 +152,11 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 3
      - 0
      - 51,542
+   * - :doc:`15_release_rel2`, release run ``rel2`` of ``make release``, models held to flat timing
+     - sign-off, PASS under the release bars
+     - +36.1
+     - 0
+     - +4.3
+     - 3
+     - 0
+     - 51,542
