@@ -314,4 +314,7 @@ checks of the layout (about 200 s). No check was dropped or changed by the move.
 A third clean CI run, from a fresh clone of the release commit 5549926 with an empty ``HOME`` and 4
 threads, ran beside the release run ``rel2`` (8 threads) on this machine: 21 steps passed, none
 failed, in 23 minutes 1 second, apt included. Its longest steps were the flow (858 s), the early
-sign-off run (666 s) and the bench (497 s).
+sign-off run (666 s) and the bench (497 s). A fourth, from a fresh clone of commit a877bf4, which adds
+only this record and the notes to the release commit, ran alone on the machine in the same way: 21
+steps passed, none failed, in 20 minutes 31 seconds (flow 797 s, early sign-off run 628 s, bench
+427 s).
