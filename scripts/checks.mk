@@ -38,7 +38,7 @@ check-floorplan-faults: $(CHECK_DEF) $(CHECK_SCAN_DEF) scripts/check_floorplan.t
 	-$(call LOGGED,$(CHECKS)/floorplan_faults/check.log,DEF=$(CHECKS)/floorplan_faults/layout.def $(FLOORPLAN_CHECK))
 	@grep -E '^(FAIL|  chain 3 )' $(CHECKS)/floorplan_faults/check.log
 	@$(call MUST_FAIL,$(CHECKS)/floorplan_faults/check.log,'^FAIL outline' '^FAIL macro orientation' \
-	  '^FAIL pin sides' '^FAIL routing layers' '^  chain 3 ')
+	  '^FAIL pin sides' '^FAIL routing layers' '^FAIL macro clock gates' '^  chain 3 ')
 	@echo "the floorplan check fails on the edited layout, as it must"
 
 # scan shift through every chain
@@ -147,7 +147,7 @@ check-slvt-share-faults: $(SLVT_DEF) scripts/slvt_share.py tests/cases/slvt_shar
 	@echo "the SLVT share check fails on the layout with SLVT inverters and buffers, as it must"
 
 # idle against full standard-cell power
-.PHONY: check-idle-power check-idle-power-faults
+.PHONY: check-idle-power check-idle-power-faults check-macro-gate-faults
 POWER_NETLIST ?= $(BUILD)/final/uopc.v
 POWER_DEF ?= $(BUILD)/final/uopc.def
 POWER_CORNERS = ss tt
@@ -194,8 +194,18 @@ $(CHECKS)/power/$(1)_$(2).log: $(CHECKS)/power/$(2)/activity.vcd $(POWER_DEF) sc
 endef
 $(foreach corner,$(POWER_CORNERS),$(foreach window,idle workload,$(eval $(call idle_power_run,$(corner),$(window)))))
 
-check-idle-power: $(POWER_LOGS) scripts/idle_power.py
-	python3 scripts/idle_power.py --limit-pct $(IDLE_POWER_LIMIT_PCT) --limit-corner $(POWER_LIMIT_CORNER) $(POWER_LOGS)
+# every macro clock pin must stay still in the idle window
+MACRO_LIBERTY = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_CLOCK_PINS = 60
+MACRO_TOGGLES = python3 scripts/macro_clock_toggles.py --window idle --scope uopc_tb.dut --liberty $(MACRO_LIBERTY) \
+  --expect-pins $(MACRO_CLOCK_PINS)
+$(CHECKS)/power/idle_toggles.log: $(CHECKS)/power/idle/activity.vcd $(POWER_NETLIST) scripts/macro_clock_toggles.py
+	-$(call LOGGED,$@.new,$(MACRO_TOGGLES) --netlist $(POWER_NETLIST) $<)
+	@mv $@.new $@
+
+check-idle-power: $(POWER_LOGS) $(CHECKS)/power/idle_toggles.log scripts/idle_power.py
+	python3 scripts/idle_power.py --limit-pct $(IDLE_POWER_LIMIT_PCT) --limit-corner $(POWER_LIMIT_CORNER) \
+	  --toggles $(CHECKS)/power/idle_toggles.log $(POWER_LOGS)
 
 # The workload's activity given as the idle one must fail the ratio, and a dump of the ports alone the
 # annotated share.
@@ -217,3 +227,24 @@ check-idle-power-faults: $(POWER_LOGS) $(POWER_ACTIVITY) \
 	@$(call MUST_FAIL,$(CHECKS)/power_faults/swapped_table.log,'^FAIL idle power at $(POWER_LIMIT_CORNER): 100.0% of full load')
 	@$(call MUST_FAIL,$(CHECKS)/power_faults/ports.log,'annotates [0-9.]*% of the pins.*under $(MIN_ANNOTATED_PCT)%')
 	@echo "the idle power check fails on the swapped and the thinned activity, as it must"
+
+# The idle run on a netlist whose macro clock gates have their enables held on must fail the toggle count.
+check-macro-gate-faults: $(POWER_SIM_INPUTS) scripts/macro_clock_toggles.py tests/cases/macro_gate_faults.sed
+	@mkdir -p $(POWER_FAULTS)/gates_on
+	sed -f tests/cases/macro_gate_faults.sed $(POWER_NETLIST) > $(POWER_FAULTS)/gates_on/uopc.v
+	@test $$(grep -c "ENA(1'b1)" $(POWER_FAULTS)/gates_on/uopc.v) -eq $(MACRO_CLOCK_PINS) || \
+	  { echo "FAIL the fault netlist does not hold all $(MACRO_CLOCK_PINS) macro gate enables on"; exit 1; }
+	@printf '%s\n' $(filter-out $(POWER_NETLIST),$(POWER_SIM_INPUTS)) $(POWER_FAULTS)/gates_on/uopc.v \
+	  > $(POWER_FAULTS)/gates_on/files.f
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_from_ns" { print $$3 }' $(CHECKS)/power/idle/bench.log); \
+	  to=$$(awk '$$1 == "FIGURE" && $$2 == "idle_to_ns" { print $$3 }' $(CHECKS)/power/idle/bench.log); \
+	  test -n "$$from" -a -n "$$to" || { echo "FAIL no idle window in $(CHECKS)/power/idle/bench.log"; exit 1; }; \
+	  $(call BENCH_SIMULATION,$(POWER_FAULTS)/gates_on/files.f,uopc_tb power_window) +test=idle \
+	    +window_from_ns=$$from +window_to_ns=$$to +window_dump=$(POWER_FAULTS)/gates_on/activity.vcd \
+	    > $(POWER_FAULTS)/gates_on/window.log 2>&1
+	-$(call LOGGED,$(POWER_FAULTS)/gates_on/toggles.log,$(MACRO_TOGGLES) --netlist $(POWER_FAULTS)/gates_on/uopc.v \
+	  $(POWER_FAULTS)/gates_on/activity.vcd)
+	@rm -f $(POWER_FAULTS)/gates_on/activity.vcd
+	@tail -2 $(POWER_FAULTS)/gates_on/toggles.log
+	@$(call MUST_FAIL,$(POWER_FAULTS)/gates_on/toggles.log,'^FAIL macro clock toggles idle: [1-9]')
+	@echo "the macro clock toggle count fails on the netlist with the macro gates held on, as it must"

@@ -6,6 +6,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--limit-pct", type=float, required=True)
 parser.add_argument("--limit-corner", required=True)
+parser.add_argument("--toggles", required=True, help="log of the macro clock toggle count")
 parser.add_argument("logs", nargs="+")
 arguments = parser.parse_args()
 
@@ -13,6 +14,7 @@ power_line = re.compile(r"standard-cell power (\w+) (\w+): ([0-9.]+) mW$")
 activity_line = re.compile(r"activity (\w+): \d+ of \d+ pins annotated \(([0-9.]+)%\)$")
 
 power = {}
+split = {}
 annotated = {}
 failures = []
 for log in arguments.logs:
@@ -34,8 +36,11 @@ for log in arguments.logs:
         failures.append(f"{log}: a second result for {corner} {window}")
         continue
     power[corner, window] = milliwatts
+    split[corner, window] = [line for line in lines if line.startswith(("power split", "block power with macros"))]
     annotated[corner] = min(annotated.get(corner, 100.0), shares[0])
 
+for key in sorted(split):
+    print("\n".join(split[key]))
 ratios = {}
 print(f"{'corner':8} {'idle mW':>9} {'full mW':>9} {'ratio':>7} {'annotated':>10}")
 for corner in sorted({corner for corner, _ in power}):
@@ -47,12 +52,26 @@ for corner in sorted({corner for corner, _ in power}):
     ratios[corner] = 100.0 * idle / full
     print(f"{corner:8} {idle:9.3f} {full:9.3f} {ratios[corner]:6.1f}% {annotated[corner]:9.1f}%")
 
+toggle_verdict = None
+try:
+    for line in open(arguments.toggles).read().splitlines():
+        match = re.match(r"(PASS|FAIL) macro clock toggles (\w+): (\d+)$", line)
+        if match:
+            toggle_verdict = match[1]
+            print(line)
+except OSError as error:
+    failures.append(f"{arguments.toggles}: {error.strerror}")
+if toggle_verdict is None:
+    failures.append(f"{arguments.toggles}: no verdict of the macro clock toggle count")
+elif toggle_verdict != "PASS":
+    failures.append("macro clock pins toggle in the idle window")
+
 for failure in failures:
     print(f"FAIL {failure}")
 limit_ratio = ratios.get(arguments.limit_corner)
 if limit_ratio is None:
     print(f"FAIL idle power at {arguments.limit_corner}: not measured")
     sys.exit(1)
-verdict = "PASS" if limit_ratio <= arguments.limit_pct else "FAIL"
+verdict = "PASS" if limit_ratio <= arguments.limit_pct and not failures else "FAIL"
 print(f"{verdict} idle power at {arguments.limit_corner}: {limit_ratio:.1f}% of full load, limit {arguments.limit_pct:g}%")
-sys.exit(0 if verdict == "PASS" and not failures else 1)
+sys.exit(0 if verdict == "PASS" else 1)

@@ -58,3 +58,10 @@ sta::with_output_to_variable text { report_power -format json -digits 6 }
 set groups [json::json2dict $text]
 set cells_watts [expr {[dict get $groups Total total] - [dict get $groups Macro total] - [dict get $groups Pad total]}]
 puts [format "standard-cell power %s %s: %.4f mW" $corner $window [expr {1000.0 * $cells_watts}]]
+puts [format "block power with macros %s %s: %.4f mW" $corner $window [expr {1000.0 * [dict get $groups Total total]}]]
+
+source scripts/power_split.tcl
+set split_watts [report_power_split $window $corner]
+if {abs($split_watts - $cells_watts) > 1e-3 * $cells_watts} {
+  error [format "the split adds up to %.4f mW, not %.4f" [expr {1000.0 * $split_watts}] [expr {1000.0 * $cells_watts}]]
+}
