@@ -152,3 +152,57 @@ run that covers it. Tests are named by their testbench run.
        output is gated by a flop output.
      - ``+test=resets`` with each reset asserted in every phase of a cycle, sign-off timing of the
        ready and valid outputs as flop outputs
+
+Macro clock gates
+-----------------
+
+The clock gates on the 60 macro clock pins of release 1.1 were reviewed the same way, by a reader
+who had no part in them and got the requirements and the changed clocking section, with the RTL and
+the first layout of the change to check it against. The cases worked through were a lookup in the
+first cycle after idle time, a fill behind a revalidation sweep, an invalidate accepted as an MBIST
+start arrives, a reset of either domain alone in mid-traffic and during MBIST, a mode change with a
+lookup queued, and scan shift and capture. Each passed but for the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - With the gates beside their pins, the idle window read 10.9% of full load at SS. The
+       branches from the band up the pin channels stayed above the gates and kept toggling, 30
+       buffers feeding nothing but macro gates, and the trunk grew from 35 to 64 cells.
+     - medium
+     - The placement script puts each gate in the band where its pin channel opens and holds it
+       there, so the branch up the channel lies below the gate. The specification states the 10%
+       aim beside the 15% target.
+     - ``make check-idle-power`` with the split of the idle power, the floorplan check's macro clock
+       gate rule, run record 16
+   * - R17
+     - The plan put the gates at the trunk's leaves with a branch below each, but the flow built
+       each gate beside its pin with one buffer below it, so the text misled anyone budgeting the
+       enable paths or the idle power.
+     - low
+     - As R16. The floorplan check traces every macro clock pin back to its gate and fails a gate
+       outside the band.
+     - floorplan check in CI, its fault case with a gate moved into a macro row
+   * - R18
+     - ``rst_n`` falls with a fill write due or a lookup accepted at the last ready edge. The access
+       still clocks its macros at the third edge after ``rst_n`` falls, where the plan said that no
+       macro is clocked during a reset.
+     - low
+     - The specification states that a macro can be clocked up to the third edge and that no gate
+       opens from the fourth edge until the first access after the reset. The access is harmless,
+       since the same reset clears every valid bit.
+     - ``+test=resets`` on RTL and netlists for the outcome. No test counts the macro clock edges
+       inside a reset, because the testbench is held unchanged in this release.
+   * - R19
+     - The integration notes, the floorplan note and the README still said that the macro clocks run
+       while the cache is idle, with the old gate and buffer counts.
+     - low
+     - The three documents are written again from the release run.
+     - the release run record

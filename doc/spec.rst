@@ -690,12 +690,92 @@ Every ready output and ``dlv_valid`` leaves from flops on ``clk``, and ``apb_pre
    * - MBIST sequencer, pipeline and flags
      - 1
      - a start or a run in progress
+   * - macro clock pins
+     - 60
+     - one per pin, the macro's own enable at its pins (see below)
 
 The gates use the kit's integrated clock gate behind a wrapper, with ``scan_en`` on the test
-enable. The way-register and queue gates stand at the same depth of the tree near the trunk.
-Both ends of the L3 path then see the same gate delay, and an idle cache stops the clock to every
-way register. Outside these gates 157 core flops stay clocked (pipeline control, the first valid sample, the reset and
-command synchronizers, the scheduler and the sweep counter), with the macro clock pins.
+enable. The way-register, queue and macro gates stand at the same depth of the tree, on the leaves
+of the trunk. Both ends of the L2 path (macro read launch, way register) and of the L3 path (way
+register, queue entry) then see the same gate delay, and an idle cache stops the clock to every way
+register and every macro. Outside these gates 157 core flops stay clocked (pipeline control, the
+first valid sample, the reset and command synchronizers, the scheduler and the sweep counter).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+A macro clock pin toggles only at an edge at which its macro takes an access. Each of the 60 pins
+has a gate of its own, which sits in the macro's wrapper behind the MBIST muxes and takes the
+enable that the macro sees at its pins: ``ce_in`` for the data and length macros, ``ren_in`` for a
+tag macro's ``rclk`` and ``wen_in`` for its ``wclk``. Pins are not grouped because no two pins of a
+way stand together and share an enable. The data 0, data 1 and length macros of a way share one
+enable but stand in the west half, the east half and the middle of the band, so a shared gate
+would need a branch across the whole core below it. The two tag ports have different enables.
+
+.. list-table:: Macro clocks by access
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Access
+     - Data 0, data 1, length
+     - Tag ``rclk``
+     - Tag ``wclk``
+   * - lookup
+     - every way, one edge (L1)
+     - every way, one edge (L1)
+     - none
+   * - fill
+     - the chosen way, one edge (write)
+     - every way, one edge (tag read)
+     - the chosen way, one edge (write)
+   * - invalidate
+     - none
+     - every way, two edges
+     - none
+   * - revalidation sweep
+     - none
+     - every way, 64 edges
+     - none
+   * - MBIST
+     - every macro, at each read or write of the march
+     - every macro, at each read
+     - every macro, at each write
+   * - idle, flush, reset (from the fourth edge)
+     - none
+     - none
+     - none
+
+Every enable is formed one cycle ahead of the macro's edge, from flops launched at the previous
+edge (the lookup issue flop, the fill and invalidate stage flops, the sweep read, and the MBIST
+sequencer's read and write), through the MBIST mux and the force-off by ``scan_en``. The gate's
+latch holds it through the high phase, so a lookup accepted at E0 clocks the macros at E1 as before,
+including the first lookup after any idle time, and hit latency does not change. The enable is
+checked at the gate's clock pin, which the clock reaches earlier than the leaves by the insertion
+delay below the gate (about 60 to 100 ps at SS), so its path has that much less time than the macro
+input that it matches.
+
+In MBIST the gates follow the sequencer's read and write enables, and the macros are clocked at
+every operation of the march, so the MBIST cycle count does not change. The MBIST select flop
+reaches the gate enables through the same muxes as the macro inputs, with every enable off for
+four cycles on either side of a select change, so its multicycle path covers the gates as well.
+
+In shift mode ``scan_en`` on the test enable opens every macro gate, while the chip enables are
+forced off, so the macros see the tester's clock and do nothing. In capture cycles (``scan_en``
+low) the gates follow the functional enables.
+
+A core reset is synchronized in its assertion too, so an access accepted or a fill write due before
+the synchronized reset is sampled still clocks its macros, at the latest at the third edge after
+``rst_n`` falls. That edge drives the scheduler, the fill and invalidate stages and the MBIST
+sequencer to idle, and from the fourth edge no macro gate opens until the first access after the
+reset ends. The access is harmless, because the same reset clears every valid bit. The macros hold
+no state that needs a clock. A reset of ``pclk`` alone does not reach the macro gates, since an MBIST
+start must cross into ``clk`` through the command handshake.
+
+The gates aim at an idle standard-cell power of at most 10% of full load at SS, with margin under
+the 15% of the targets. Each gate stands in the band where its macro's pin channel opens onto it
+(beside the pins for a tag or length macro), at the trunk's leaves, so an idle cache also stops the
+branch that runs up the channel to the pin. The placement script puts them there, and the floorplan
+check holds every macro gate to the band.
 
 .. list-table:: Timing exceptions
    :header-rows: 1
@@ -713,7 +793,8 @@ command synchronizers, the scheduler and the sweep counter), with the macro cloc
    * - case analysis MBIST select 0
      - ``func``
      - the select is low in operation, and the muxes stay in the timed path
-   * - multicycle from the MBIST select flop to the macro inputs, setup 4 and hold 3
+   * - multicycle from the MBIST select flop to the macro inputs and the macro clock gates' enables,
+       setup 4 and hold 3
      - ``mbist``
      - every macro enable is off for four cycles on both sides of a select change, checked by a
        testbench assertion
