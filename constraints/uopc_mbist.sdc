@@ -16,6 +16,6 @@ source $constraints/crossings.sdc
 source $constraints/scan_idle.sdc
 
 # The select changes only with every macro enable off for the four cycles on either side of the change, which
-# the testbench asserts, so its paths to the macro inputs get four cycles.
-set_multicycle_path -setup 4 -from $mbist_select_register -to $macro_inputs
-set_multicycle_path -hold 3 -from $mbist_select_register -to $macro_inputs
+# the testbench asserts, so its paths to the macro inputs and to the macro clock gates' enables get four cycles.
+set_multicycle_path -setup 4 -from $mbist_select_register -to [concat $macro_inputs $macro_gates]
+set_multicycle_path -hold 3 -from $mbist_select_register -to [concat $macro_inputs $macro_gates]

@@ -21,6 +21,7 @@ module uopc_ram_len (
   logic ram_ce;
   logic ram_we;
   logic [27:0] ram_wdata;
+  logic macro_clk;
 
   // march pattern, odd bits inverted on even words and even bits on odd words
   assign bist_wdata = {14{bist_background ^ (bist_checker & ~bist_addr[0]), bist_background ^ (bist_checker & bist_addr[0])}};
@@ -33,12 +34,20 @@ module uopc_ram_len (
 
   assign read_issue = ram_ce & ~ram_we;
 
+  // the macro is clocked only at the edge that takes its access
+  uopc_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(ram_ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
   fakeram7_64x28 u_ram (
     .rd_out(rdata),
     .addr_in(ram_addr),
     .we_in(ram_we),
     .wd_in(ram_wdata),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(ram_ce)
   );
 

@@ -23,6 +23,8 @@ module uopc_ram_tag (
   logic ram_ren;
   logic ram_wen;
   logic [63:0] ram_wdata;
+  logic read_clk;
+  logic write_clk;
 
   // march pattern, odd bits inverted on even words and even bits on odd words
   assign bist_wdata = {32{bist_background ^ (bist_checker & ~bist_addr[0]), bist_background ^ (bist_checker & bist_addr[0])}};
@@ -36,6 +38,21 @@ module uopc_ram_tag (
 
   assign read_issue = ram_ren;
 
+  // each port is clocked only at the edge that takes its access
+  uopc_clock_gate u_macro_read_gate (
+    .clk(clk),
+    .enable(ram_ren),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  uopc_clock_gate u_macro_write_gate (
+    .clk(clk),
+    .enable(ram_wen),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_64x64 u_ram (
     .rdata_out(rdata),
     .raddr_in(ram_raddr),
@@ -44,8 +61,8 @@ module uopc_ram_tag (
     .wmask_in({64{1'b1}}),
     .ren_in(ram_ren),
     .wen_in(ram_wen),
-    .rclk(clk),
-    .wclk(clk)
+    .rclk(read_clk),
+    .wclk(write_clk)
   );
 
   // the select reaches the macro pins as a four-cycle path, so neither leg may enable the macro meanwhile;
