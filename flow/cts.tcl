@@ -12,48 +12,48 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # macro clock buffers
-# Each macro gets its own clock buffer beside its clock pins, at the top of the pin channel, so that the pins
-# are sinks of the register tree behind a short wire. A bare wire from the band to a pin up to 95 um away
+# Each macro clock pin gets its own clock buffer beside it, at the top of the pin channel, so that the pin is
+# a sink of its gate's branch behind a short wire. A bare wire from the band to a pin up to 95 um away
 # would break the clock slew limit and skew the macros' 50 ps hold.
 set clock_net [[$block findBTerm clk] getNet]
 set pin_buffer [$db findMaster $macro_clock_buffer]
 set macro_pins 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend pins $iterm
-    }
-  }
-  if {[llength $pins] == 0} {
-    error "macro [$inst getName] has no pin on the clock net"
-  }
   set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $pin_buffer clock_pin_buffer_$name]
-  set net [odb::dbNet_create $block clock_pin_$name]
-  $net setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
+  set gated 0
+  foreach iterm [$inst getITerms] {
+    set gated_net [$iterm getNet]
+    if {$gated_net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {$gated_net eq $clock_net} {
+      error "clock pin [[$iterm getMTerm] getName] of macro [$inst getName] is not behind a clock gate"
+    }
+    set driver [$gated_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block $pin_buffer clock_pin_buffer_${name}_$pin]
+    set net [odb::dbNet_create $block clock_pin_${name}_$pin]
+    $net setSigType CLOCK
     $iterm disconnect
     $iterm connect $net
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
     set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set x [expr {$pin_x + $outward * round(($macro_halo + 0.5) * $dbu) - ($outward < 0 ? [$pin_buffer getWidth] : 0)}]
+    set y [expr {$pin_y - [$pin_buffer getHeight]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr gated
     incr macro_pins
   }
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  set pin_x [expr {$sum_x / [llength $pins]}]
-  set pin_y [expr {$sum_y / [llength $pins]}]
-  set macro_box [$inst getBBox]
-  set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set x [expr {$pin_x + $outward * round(($macro_halo + 0.5) * $dbu) - ($outward < 0 ? [$pin_buffer getWidth] : 0)}]
-  set y [expr {$pin_y - [$pin_buffer getHeight]}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells [$buffer getName]]
+  if {$gated == 0} {
+    error "macro [$inst getName] has no clock pin behind a gate"
+  }
 }
 global_connect
 puts "$macro_pins macro clock pins behind [llength [get_cells clock_pin_buffer_*]] clock buffers"

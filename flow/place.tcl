@@ -28,6 +28,64 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# macro clock gates at the trunk's leaves
+# Each macro clock gate is moved into the band where its macro's pin channel opens onto it, at the depth of
+# the way-register gates. The branch below the gate then carries the wire up the channel, so an idle cache
+# stops it too. A tag or length macro stands in the band, so its gates stand beside its pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_ly [$core yMin]
+set band_uy [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set band_ly [expr {max($band_ly, [$box yMax])}]
+  } else {
+    set band_uy [expr {min($band_uy, [$box yMin])}]
+  }
+}
+set inset [expr {round(($macro_halo + 0.5) * $dbu)}]
+set macro_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} continue
+  set macro [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set outward [expr {$pin_x < ([$macro xMin] + [$macro xMax]) / 2 ? -1 : 1}]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set x [expr {$pin_x + $outward * $inset - ($outward < 0 ? $width : 0)}]
+  if {[$macro yMin] >= $band_uy} {
+    set y [expr {$band_uy - $inset - $height}]
+  } elseif {[$macro yMax] <= $band_ly} {
+    set y [expr {$band_ly + $inset}]
+  } else {
+    set y [expr {$pin_y - 2 * $height}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend macro_gates $gate
+}
+
+# Legalized there, the gates are held: later placement steps and the tree builder would pull them back
+# towards the pins.
+detailed_placement
+foreach gate $macro_gates {
+  $gate setPlacementStatus FIRM
+}
+puts "[llength $macro_gates] macro clock gates placed in the band and held"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

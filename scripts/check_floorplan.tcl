@@ -393,6 +393,46 @@ result [expr {[llength $faults] == 0 && $signal_pins > 0}] "pin sides" \
     [llength $wrong_side] [llength $no_rule] [llength $unplaced_pins] [llength $off_band] \
     [microns $band_y0] [microns $band_y1] [examples $faults]]
 
+# macro clock gates
+# Each macro clock pin is traced back through buffers to its clock gate, which must stand in the band at the
+# trunk's leaves, so that an idle cache stops the branch up the pin channel too.
+set gate_names {}
+set ungated {}
+set gates_off_band {}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    set gate ""
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate $inst
+        break
+      }
+      if {![regexp {^(BUF|HB)} $master]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    set pin "[$macro getName]/[[$iterm getMTerm] getName]"
+    if {$gate eq ""} {
+      lappend ungated $pin
+      continue
+    }
+    dict set gate_names [$gate getName] 1
+    lassign [box_of $gate] x0 y0 x1 y1
+    if {$y0 < $band_y0 || $y1 > $band_y1} {
+      lappend gates_off_band "[$gate getName] at y [format %.1f [microns $y0]]"
+    }
+  }
+}
+result [expr {[llength $ungated] == 0 && [dict size $gate_names] == 60 && [llength $gates_off_band] == 0}] \
+  "macro clock gates" [format "%d gates, %d macro clock pins without a gate, %d gates off the band (%.1f to %.1f um)%s" \
+    [dict size $gate_names] [llength $ungated] [llength $gates_off_band] [microns $band_y0] [microns $band_y1] \
+    [examples [concat $ungated $gates_off_band]]]
+
 # routing layers
 proc top_layer {range} {
   if {![regexp {^M(\d+)-M(\d+)$} $range -> bottom top]} {

@@ -15,3 +15,6 @@ s/ ( PIN scan_out\[3\] )//
 
 # die widened past the frozen outline
 s/^DIEAREA ( 0 0 ) ( [0-9]* /DIEAREA ( 0 0 ) ( 370000 /
+
+# clock gate of way 0, data 0, moved up its pin channel into the north row
+/^ *- g_way\\\[0\\\]\.u_data0\.u_macro_gate\.u_gate /s/+ \([A-Z]*\) ( \([0-9]*\) [0-9]* )/+ \1 ( \2 200000 )/
