@@ -171,9 +171,10 @@ route_detail 6_eco
 
 # threshold swap by slack
 # Leakage is a third of the idle standard-cell power, and most of it is in SLVT cells. On the extracted wires,
-# each SLVT cell whose outputs keep more than the swap slack moves to RVT, which keeps its outline, pins and
-# wires. Swaps on a path left under the setup margin, or at a pin over its slew limit, are taken back. The
-# repair's own power recovery was tried here first and took all its changes back.
+# each SLVT cell whose outputs keep more than the swap slack moves to RVT, and each that keeps less but more
+# than the lower swap slack moves to LVT, which leaks about a sixth as much as SLVT at SS. A swap keeps the
+# cell's outline, pins and wires. Swaps on a path left under the setup margin, or at a pin over its slew
+# limit, are taken back. The repair's own power recovery was tried here first and took all its changes back.
 proc swap_threshold {cell from to} {
   replace_cell $cell [regsub "_ASAP7_75t_${from}\$" [get_property $cell ref_name] "_ASAP7_75t_$to"]
 }
@@ -184,7 +185,7 @@ proc take_back {cell} {
   if {![dict exists $swapped $name]} {
     return 0
   }
-  swap_threshold $cell R SL
+  swap_threshold $cell [dict get $swapped $name] SL
   dict unset swapped $name
   return 1
 }
@@ -199,19 +200,28 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
       set slack $pin_slack
     }
   }
-  if {$slack ne "" && $slack > $vt_swap_slack} {
+  if {$slack eq ""} continue
+  if {$slack > $vt_swap_slack} {
     swap_threshold $cell SL R
-    dict set swapped [get_full_name $cell] 1
+    dict set swapped [get_full_name $cell] R
+  } elseif {$slack > $vt_swap_low_slack} {
+    swap_threshold $cell SL L
+    dict set swapped [get_full_name $cell] L
   }
 }
 set tried [dict size $swapped]
 for {set round 0} {$round < 10} {incr round} {
   set reverted 0
-  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 10000] {
+  foreach path [find_timing_paths -path_delay max -slack_max $vt_swap_keep_slack -group_path_count 10000] {
+    set slack [get_property $path slack]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {![$pin is_top_level_port]} {
-        incr reverted [take_back [get_cells -of_objects $pin]]
+      if {[$pin is_top_level_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      # LVT swaps keep the setup slack that sign-off reports, the others only the repair margin
+      if {$slack < $eco_setup_margin || ([dict exists $swapped $name] && [dict get $swapped $name] eq "L")} {
+        incr reverted [take_back $cell]
       }
     }
   }
@@ -229,7 +239,8 @@ for {set round 0} {$round < 10} {incr round} {
   }
   if {!$reverted} break
 }
-puts "threshold swaps: $tried tried, [dict size $swapped] kept"
+set to_lvt [llength [lsearch -all [dict values $swapped] L]]
+puts "threshold swaps: $tried tried, [dict size $swapped] kept, [expr {[dict size $swapped] - $to_lvt}] to RVT and $to_lvt to LVT"
 report_scenes "eco"
 source flow/macro_clock.tcl
 report_macro_clock $build/6_eco_macro_clock.rpt

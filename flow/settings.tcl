@@ -104,6 +104,10 @@ set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 # eco
 set eco_setup_margin 20
 set vt_swap_slack 80
+# SLVT cells with less slack go to LVT instead, and are taken back where a path through them falls under
+# the setup slack that sign-off reports for release 1.0.1 (+36.1 ps), read here with a few ps in hand.
+set vt_swap_low_slack 50
+set vt_swap_keep_slack 40
 # Swaps keep a tenth of the libraries' 320 ps slew limit in hand, since sign-off extracts the wires again.
 set vt_swap_max_slew 288
 # The incremental route counts the overflow of the whole layout again.
