@@ -122,7 +122,7 @@ include model/murphi/model.mk
 # verdict decides; the own checks run first so that their reports exist whatever the verdict
 .PHONY: signoff release
 signoff: all
-	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-slvt-share check-idle-power check-views flat-ports equivalence
+	$(MAKE) check-floorplan check-scan-shift check-route check-four-state check-reset-clocks check-slvt-share check-idle-power check-views flat-ports equivalence
 	signoff run signoff/uopc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The release starts from an empty build folder and ends with the release bars, under which nothing may stay

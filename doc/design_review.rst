@@ -198,8 +198,8 @@ lookup queued, and scan shift and capture. Each passed but for the rows below.
      - The specification states that a macro can be clocked up to the third edge and that no gate
        opens from the fourth edge until the first access after the reset. The access is harmless,
        since the same reset clears every valid bit.
-     - ``+test=resets`` on RTL and netlists for the outcome. No test counts the macro clock edges
-       inside a reset, because the testbench is held unchanged in this release.
+     - ``make check-reset-clocks``: the bench's reset run on the final netlist, 34 core resets,
+       no macro clock edge from the fourth edge; its fault case with the gates held on
    * - R19
      - The integration notes, the floorplan note and the README still said that the macro clocks run
        while the cache is idle, with the old gate and buffer counts.

@@ -767,8 +767,9 @@ A core reset is synchronized in its assertion too, so an access accepted or a fi
 the synchronized reset is sampled still clocks its macros, at the latest at the third edge after
 ``rst_n`` falls. That edge drives the scheduler, the fill and invalidate stages and the MBIST
 sequencer to idle, and from the fourth edge no macro gate opens until the first access after the
-reset ends. The access is harmless, because the same reset clears every valid bit. The macros hold
-no state that needs a clock. A reset of ``pclk`` alone does not reach the macro gates, since an MBIST
+reset ends. The access is harmless, because the same reset clears every valid bit. The reset clock
+check (``make check-reset-clocks``) repeats the testbench's reset run on the final netlist and fails on
+a macro clock edge from the fourth edge of a core reset. The macros hold no state that needs a clock. A reset of ``pclk`` alone does not reach the macro gates, since an MBIST
 start must cross into ``clk`` through the command handshake.
 
 The gates aim at an idle standard-cell power of at most 10% of full load at SS, with margin under

@@ -197,8 +197,9 @@ $(foreach corner,$(POWER_CORNERS),$(foreach window,idle workload,$(eval $(call i
 # every macro clock pin must stay still in the idle window
 MACRO_LIBERTY = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_CLOCK_PINS = 60
-MACRO_TOGGLES = python3 scripts/macro_clock_toggles.py --window idle --scope uopc_tb.dut --liberty $(MACRO_LIBERTY) \
+MACRO_CLOCK_COUNT = python3 scripts/macro_clock_toggles.py --scope uopc_tb.dut --liberty $(MACRO_LIBERTY) \
   --expect-pins $(MACRO_CLOCK_PINS)
+MACRO_TOGGLES = $(MACRO_CLOCK_COUNT) --window idle
 $(CHECKS)/power/idle_toggles.log: $(CHECKS)/power/idle/activity.vcd $(POWER_NETLIST) scripts/macro_clock_toggles.py
 	-$(call LOGGED,$@.new,$(MACRO_TOGGLES) --netlist $(POWER_NETLIST) $<)
 	@mv $@.new $@
@@ -229,11 +230,15 @@ check-idle-power-faults: $(POWER_LOGS) $(POWER_ACTIVITY) \
 	@echo "the idle power check fails on the swapped and the thinned activity, as it must"
 
 # The idle run on a netlist whose macro clock gates have their enables held on must fail the toggle count.
-check-macro-gate-faults: $(POWER_SIM_INPUTS) scripts/macro_clock_toggles.py tests/cases/macro_gate_faults.sed
-	@mkdir -p $(POWER_FAULTS)/gates_on
-	sed -f tests/cases/macro_gate_faults.sed $(POWER_NETLIST) > $(POWER_FAULTS)/gates_on/uopc.v
-	@test $$(grep -c "ENA(1'b1)" $(POWER_FAULTS)/gates_on/uopc.v) -eq $(MACRO_CLOCK_PINS) || \
+GATES_ON = $(POWER_FAULTS)/gates_on/uopc.v
+$(GATES_ON): $(POWER_NETLIST) tests/cases/macro_gate_faults.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/macro_gate_faults.sed $(POWER_NETLIST) > $@.new
+	@test $$(grep -c "ENA(1'b1)" $@.new) -eq $(MACRO_CLOCK_PINS) || \
 	  { echo "FAIL the fault netlist does not hold all $(MACRO_CLOCK_PINS) macro gate enables on"; exit 1; }
+	@mv $@.new $@
+
+check-macro-gate-faults: $(POWER_SIM_INPUTS) $(GATES_ON) scripts/macro_clock_toggles.py
 	@printf '%s\n' $(filter-out $(POWER_NETLIST),$(POWER_SIM_INPUTS)) $(POWER_FAULTS)/gates_on/uopc.v \
 	  > $(POWER_FAULTS)/gates_on/files.f
 	@from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_from_ns" { print $$3 }' $(CHECKS)/power/idle/bench.log); \
@@ -248,3 +253,40 @@ check-macro-gate-faults: $(POWER_SIM_INPUTS) scripts/macro_clock_toggles.py test
 	@tail -2 $(POWER_FAULTS)/gates_on/toggles.log
 	@$(call MUST_FAIL,$(POWER_FAULTS)/gates_on/toggles.log,'^FAIL macro clock toggles idle: [1-9]')
 	@echo "the macro clock toggle count fails on the netlist with the macro gates held on, as it must"
+
+# macro clocks in a core reset
+# An access taken before a core reset is sampled can clock its macros up to the third clock edge of the
+# reset, and no macro is clocked from the fourth edge until the reset ends. The bench's reset run is repeated
+# on the netlist beside a generated harness that dumps the clock, the reset and the macro clock pins alone.
+.PHONY: check-reset-clocks check-reset-clocks-faults
+RESET_CLOCKS = $(CHECKS)/reset_clocks
+MACRO_RESET_COUNT = $(MACRO_CLOCK_COUNT) --window resets --reset rst_n --from-edge 4
+RESET_SIM_INPUTS = $(filter-out $(POWER_NETLIST) scripts/power_window.sv,$(POWER_SIM_INPUTS))
+
+# $(call reset_clock_run,FOLDER,NETLIST)
+define reset_clock_run
+$(1)/dump.sv: $(2) scripts/macro_clock_toggles.py
+	@mkdir -p $(1)
+	$(MACRO_RESET_COUNT) --netlist $(2) --harness $$@
+
+$(1)/resets.log: $(1)/dump.sv $(RESET_SIM_INPUTS) $(2)
+	@printf '%s\n' $(RESET_SIM_INPUTS) $(1)/dump.sv $(2) > $(1)/files.f
+	$$(call BENCH_SIMULATION,$(1)/files.f,uopc_tb macro_clock_dump) +test=resets +seed=1 \
+	  +macro_clock_dump=$(1)/resets.vcd > $(1)/bench.log 2>&1
+	@grep -qx 'BENCH PASS' $(1)/bench.log || { echo "FAIL the reset run on $(2), see $(1)/bench.log"; exit 1; }
+	-$$(call LOGGED,$$@.new,$(MACRO_RESET_COUNT) --netlist $(2) $(1)/resets.vcd)
+	@rm -f $(1)/resets.vcd
+	@mv $$@.new $$@
+endef
+$(eval $(call reset_clock_run,$(RESET_CLOCKS)/final,$(POWER_NETLIST)))
+$(eval $(call reset_clock_run,$(RESET_CLOCKS)/gates_on,$(GATES_ON)))
+
+check-reset-clocks: $(RESET_CLOCKS)/final/resets.log
+	@tail -2 $<
+	@grep -qx 'exit status 0' $<
+
+# the same run on the netlist with the macro gates held on must fail
+check-reset-clocks-faults: $(RESET_CLOCKS)/gates_on/resets.log
+	@tail -3 $<
+	@$(call MUST_FAIL,$<,'^FAIL macro clock toggles resets: [1-9]')
+	@echo "the reset clock count fails on the netlist with the macro gates held on, as it must"

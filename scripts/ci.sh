@@ -53,6 +53,8 @@ layout_lane() {
   step scan-shift-faults make check-scan-shift-faults
   step four-state make check-four-state
   step four-state-faults make check-four-state-faults
+  step reset-clocks make check-reset-clocks
+  step reset-clocks-faults make check-reset-clocks-faults
 }
 views_lane() {
   step route make check-route
