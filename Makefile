@@ -26,7 +26,7 @@ $(STAMPS)/$(1).inputs: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth/uopc.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth/uopc.v flow/floorplan.tcl flow/pins.txt $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,pdn,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,scan,$(BUILD)/2_pdn.odb flow/scan.tcl flow/stitch.tcl flow/clock_port.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/place.tcl flow/channels.tcl $(SETTINGS) $(CONSTRAINTS)))

@@ -172,12 +172,30 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# Fetch and decode ports go north, rename ports south, and control, test, clocks and resets west at the band.
-set_io_pin_constraint -pin_names [get_ports {lkp_* fill_* inv_*}] -region top:*
-set_io_pin_constraint -pin_names [get_ports dlv_*] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {apb_* scan_* clk rst_n pclk presetn}] \
-  -region left:[format %.2f-%.2f $band_ly $band_uy]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The pins are fixed at freeze: each takes the shape that the pin placer gave it on the frozen netlist, with
+# fetch and decode ports north, rename ports south, and control, test, clocks and resets west at the band.
+# flow/pins.txt holds those shapes, and a netlist changed since keeps them.
+set pins_file [open flow/pins.txt]
+set placed_pins 0
+foreach line [split [read $pins_file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name layer x_min y_min x_max y_max
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of flow/pins.txt is not a port of the netlist"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x_min $y_min $x_max $y_max
+  $bpin setPlacementStatus PLACED
+  incr placed_pins
+}
+close $pins_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no shape in flow/pins.txt"
+  }
+}
+puts "$placed_pins pins placed from flow/pins.txt"
 
 set placed_area [expr {$cell_area + $macro_area}]
 foreach inst [$block getInsts] {
