@@ -177,8 +177,8 @@ lookup queued, and scan shift and capture. Each passed but for the rows below.
        branches from the band up the pin channels stayed above the gates and kept toggling, 30
        buffers feeding nothing but macro gates, and the trunk grew from 35 to 64 cells.
      - medium
-     - The placement script puts each gate in the band where its pin channel opens and holds it
-       there, so the branch up the channel lies below the gate. The specification states the 10%
+     - The placement script puts each gate in the band below its pin channel and holds it there,
+       so the branch up the channel lies below the gate. The specification states the 10%
        aim beside the 15% target.
      - ``make check-idle-power`` with the split of the idle power, the floorplan check's macro clock
        gate rule, run record 16

@@ -35,8 +35,9 @@ describes the layout as built, and its figures stand only in the table below, ea
        on M4 over y = 50.1 to 130.7 um
      - layout
    * - clock trees
-     - 1,032 tree buffers, 48 macro clock buffers and 131 clock gates; macro clock pins within
-       18.9 ps of the mean register arrival at SS, largest macro clock slew 29.8 ps
+     - 1,006 tree buffers, 60 macro clock buffers and 191 clock gates, 60 of them on the macro clock
+       pins; macro clock pins within 20.4 ps of the mean register arrival at SS, largest macro clock
+       slew 28.6 ps
      - flow report
    * - global route of the flow
      - 3 tracks over the adjusted capacity on 3 gcells
@@ -82,9 +83,11 @@ supply pins, with denser straps over the tag and length macros. An M8 and M9 mes
 and its M9 straps are the supply pins. The static IR drop and the M5 tracks taken from the band
 limit the grid; the drop is judged with the stated macro power (96 mW for the 48 macros, an
 estimate), to which sign-off adds each macro's Liberty internal power. ``clk`` enters on the west
-edge. One clock gate for each macro's way registers and one for each result-queue entry stop an idle
-cache's clock. Every macro clock pin is a sink of the registers' tree, reached through a buffer at the
-top of its pin channel, and the tree is limited by the clock slew limit and the macros' hold time.
+edge. One clock gate for each macro's way registers, one for each result-queue entry and one for
+each macro clock pin stop an idle cache's clock. A macro clock gate stands in the band below its
+macro's pin channel, beyond the sparse strip at the channel's mouth, or beside the pins of a tag or
+length macro, and the branch below it runs up the channel to a buffer at the top, beside the pin. The tree is limited by the clock slew
+limit and the macros' hold time.
 Signals route on M2 to M7. The flow's global route leaves three tracks over capacity, which detailed
 routing clears; the routed and congestion pictures are in the release run record.
 

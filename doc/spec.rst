@@ -773,9 +773,9 @@ a macro clock edge from the fourth edge of a core reset. The macros hold no stat
 start must cross into ``clk`` through the command handshake.
 
 The gates aim at an idle standard-cell power of at most 10% of full load at SS, with margin under
-the 15% of the targets. Each gate stands in the band where its macro's pin channel opens onto it
-(beside the pins for a tag or length macro), at the trunk's leaves, so an idle cache also stops the
-branch that runs up the channel to the pin. The placement script puts them there, and the floorplan
+the 15% of the targets. Each gate stands in the band below its macro's pin channel, just beyond the
+sparse strip at the channel's mouth (beside the pins for a tag or length macro), at the trunk's
+leaves, so an idle cache also stops the branch that runs up the channel to the pin. The placement script puts them there, and the floorplan
 check holds every macro gate to the band.
 
 .. list-table:: Timing exceptions

@@ -29,8 +29,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # macro clock gates at the trunk's leaves
-# Each macro clock gate is moved into the band where its macro's pin channel opens onto it, at the depth of
-# the way-register gates. The branch below the gate then carries the wire up the channel, so an idle cache
+# Each macro clock gate is moved into the band below its macro's pin channel, at the depth of the
+# way-register gates. The branch below the gate then carries the wire up the channel, so an idle cache
 # stops it too. A tag or length macro stands in the band, so its gates stand beside its pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,6 +48,8 @@ foreach inst [$block getInsts] {
   }
 }
 set inset [expr {round(($macro_halo + 0.5) * $dbu)}]
+# The gates stand just beyond the sparse strip at the channel's mouth, where the escapes turn into the band.
+set mouth [expr {round($mouth_depth * $dbu)}]
 set macro_gates {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -67,9 +69,9 @@ foreach gate [$block getInsts] {
   set height [[$gate getMaster] getHeight]
   set x [expr {$pin_x + $outward * $inset - ($outward < 0 ? $width : 0)}]
   if {[$macro yMin] >= $band_uy} {
-    set y [expr {$band_uy - $inset - $height}]
+    set y [expr {$band_uy - $inset - $mouth - $height}]
   } elseif {[$macro yMax] <= $band_ly} {
-    set y [expr {$band_ly + $inset}]
+    set y [expr {$band_ly + $inset + $mouth}]
   } else {
     set y [expr {$pin_y - 2 * $height}]
   }
