@@ -46,8 +46,7 @@ check-views: $(VIEWS) $(VIEWS_CHECK_INPUTS) $(FLAT_LOGS)
 	-$(call LOGGED,$(VIEWS_CHECKS)/ss.log,$(call VIEWS_CHECK,$(BUILD)/views,ss,$(VIEWS_CHECKS)/ss))
 	-$(call LOGGED,$(VIEWS_CHECKS)/ff.log,$(call VIEWS_CHECK,$(BUILD)/views,ff,$(VIEWS_CHECKS)/ff))
 	@grep -hE '^(PASS|FAIL|kept|left|insertion|[0-9]+ checks|Error)' $(VIEWS_CHECKS)/ss.log $(VIEWS_CHECKS)/ff.log
-	@grep -qx 'exit status 0' $(VIEWS_CHECKS)/ss.log
-	@grep -qx 'exit status 0' $(VIEWS_CHECKS)/ff.log
+	python3 scripts/views_gate.py signoff/pending $(VIEWS_CHECKS)/ss.log $(VIEWS_CHECKS)/ff.log
 	@grep -q '^PASS model against flat APB ss setup' $(VIEWS_CHECKS)/ss.log
 	@grep -q '^PASS model against flat APB ff hold' $(VIEWS_CHECKS)/ff.log
 
@@ -62,6 +61,14 @@ check-views-faults: $(VIEWS) $(VIEWS_CHECK_INPUTS) $(FLAT_LOGS) tests/cases/view
 	@$(call MUST_FAIL,$(VIEWS_CHECKS)/faults/ss.log,'^FAIL lef size' '^FAIL pin order: .* 2 differ' \
 	  '^FAIL budget fill ss: .*600 on clk' '^PASS model ss')
 	@echo "the views check fails on the spoiled abstract, pin order and budget, as it must"
+	printf 'FAIL model against flat fill ff hold: model +1.0, flat +0.0, model minus flat +1.0 ps\n1 checks, 1 failed\n' \
+	  > $(VIEWS_CHECKS)/faults/gate.log
+	-$(call LOGGED,$(VIEWS_CHECKS)/faults/gate_unlisted.log,python3 scripts/views_gate.py /dev/null $(VIEWS_CHECKS)/faults/gate.log)
+	head -1 $(VIEWS_CHECKS)/faults/gate.log > $(VIEWS_CHECKS)/faults/cut.log
+	-$(call LOGGED,$(VIEWS_CHECKS)/faults/gate_cut.log,python3 scripts/views_gate.py signoff/pending $(VIEWS_CHECKS)/faults/cut.log)
+	@$(call MUST_FAIL,$(VIEWS_CHECKS)/faults/gate_unlisted.log,'^FAIL views gate: FAIL model against flat fill ff hold')
+	@$(call MUST_FAIL,$(VIEWS_CHECKS)/faults/gate_cut.log,'did not run to its summary')
+	@echo "the views gate fails on an unlisted comparison and on a log cut short, as it must"
 
 # The slow model is written again by the flow's own scripts, from a copy of the constraints without the
 # derates, and must read better than flat timing of the layout.
