@@ -79,4 +79,4 @@ for name in $(awk '$1 == "FAIL" { print $2 }' build/ci/steps.txt); do
 done
 sort -k3 -n -r build/ci/steps.txt
 echo "$passed passed, $failed failed, $((SECONDS - started)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
