@@ -20,7 +20,8 @@ proc only_load {net} {
   }
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    # a scan link of an earlier stitching is no load, since the chains are stitched anew
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
       lappend loads $iterm
     }
   }
