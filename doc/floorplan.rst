@@ -35,20 +35,19 @@ describes the layout as built, and its figures stand only in the table below, ea
        on M4 over y = 50.1 to 130.7 um
      - layout
    * - clock trees
-     - 1,006 tree buffers, 60 macro clock buffers and 191 clock gates, 60 of them on the macro clock
-       pins; macro clock pins within 20.4 ps of the mean register arrival at SS, largest macro clock
-       slew 28.6 ps
+     - 1,013 tree buffers, 60 macro clock buffers and 191 clock gates, 60 of them on the macro clock
+       pins; macro clock pins within 18.9 ps of the mean register arrival at SS, largest macro clock
+       slew 28.3 ps
      - flow report
    * - global route of the flow
-     - 3 tracks over the adjusted capacity on 3 gcells
+     - 6 tracks over the adjusted capacity on 6 gcells
      - flow report
    * - static IR drop
      - 2.49% (17.5 mV) on the worse rail, against 3%
-     - sign-off run ``full5``
+     - sign-off run ``full6``
 
-The layout is the release layout, which ``make release`` built from a fresh clone at commit ded1e26
-(its DEF equals the one built at commit 1e9529a byte for byte). ``full5`` is the whole sign-off run
-that recorded its figures, and ``rel1`` the release run.
+The layout is that of release 1.1 at commit 83a6cb4, on which the whole sign-off run ``full6``
+recorded its figures. Its die and pins equal release 1.0's and 1.0.1's.
 
 Outline and macros
 ------------------

@@ -89,9 +89,11 @@ Power
 -----
 
 With no lookups, the clock gates of the way registers, the result queue, the line state, the
-counters and the MBIST unit stop the tree below them, and 157 core flops and the 60 macro clock pins
-stay clocked. The idle standard-cell power target, at most 15% of the full-load
-value, rests on these gates.
+counters and the MBIST unit stop the tree below them, and the 60 macro clock gates stop every macro
+clock pin, so an idle cache clocks only 157 core flops, the gates and the trunk of the tree that
+reaches them. A macro is clocked only at an edge at which it takes an access. The idle
+standard-cell power target, at most 15% of the full-load value, rests on these gates, and the macros'
+own clock power falls with them.
 
 
 .. _integration-handoff:
@@ -253,8 +255,11 @@ leaves the block early enough for a path of its budget outside. The block's timi
 input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loads 4 fF. Delivery has the largest
 budget because rename sits farther away. Its outputs leave from the result queue's flops.
 
-The table below gives the worst slack at the ports of each interface in two ways, on the views that
-``make views`` writes from the release layout, both in the layout tool. The model columns time the
+The figures below are those of release 1.0.1, the release handed over. The views of release 1.1 keep
+the same abstract and pin order, and their check, with three hold comparisons at FF over the bar, is in
+run record 16; they are not handed over yet. The table below gives the worst slack at the ports of each
+interface in two ways, on the views that ``make views`` writes from the release layout, both in the
+layout tool. The model columns time the
 models in a wrapper as the top does (above), with the budgets, drivers and loads of ``uopc_func.sdc``
 (``make check-views``). The flat columns time the routed netlist ``uopc.v`` with the corner's SPEF
 and ``uopc_func.sdc`` as written, with propagated clocks and the block's derates, one corner a
