@@ -160,3 +160,35 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 3
      - 0
      - 51,542
+   * - :doc:`16_macro_clock_gates`, attempt 1, gates beside their pins
+     - ECO
+     - +21.7
+     - 0
+     - +14.1
+     - 3
+     - 0
+     - 51,901
+   * - :doc:`16_macro_clock_gates`, attempt 2, gates held in the band
+     - ECO
+     - +24.6
+     - 0
+     - +13.8
+     - 1
+     - 0
+     - 51,690
+   * - :doc:`16_macro_clock_gates`, attempt 3, SLVT to LVT swaps
+     - ECO
+     - +23.7
+     - 0
+     - +13.8
+     - 1
+     - 0
+     - 51,690
+   * - :doc:`16_macro_clock_gates`, release layout with the frozen pins, whole sign-off ``full6``
+     - sign-off, crossings failed, not ended when recorded
+     - +28.5
+     - 0
+     - +19.2
+     - 6
+     - 0
+     - 51,814
