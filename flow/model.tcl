@@ -12,7 +12,7 @@ set capacitances {}
 set pin ""
 foreach line $model {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-  } elseif {[dict exists $drivers $pin] && [regexp {^\s*(rise|fall)_capacitance\s*:\s*(\S+);} $line -> edge value]} {
+  } elseif {([dict exists $drivers $pin] || [dict exists $clock_drivers $pin]) && [regexp {^\s*(rise|fall)_capacitance\s*:\s*(\S+);} $line -> edge value]} {
     dict set capacitances $pin $edge $value
   }
 }
@@ -21,9 +21,7 @@ foreach line $model {
 # of the layout, whose resistance shields part of the load. That delay would count for hold, so each input's
 # hold constraints are raised by the difference for the driver that the constraints name.
 foreach lib $corner_libs($corner) {
-  if {![string match fake* [file tail $lib]]} {
-    read_liberty $lib
-  }
+  read_liberty $lib
 }
 set netlist $model_constraints/driver_load.v
 set file [open $netlist w]
@@ -52,12 +50,60 @@ dict for {port driver} $drivers {
   dict set raise $port fall [expr {max(0.0, $lumped_fall - $layout_fall)}]
 }
 
+# The same holds at each clock pin, and the tree delays were tabled from an ideal ramp at the port, which the
+# driver's shielding changes too. The earliest insertion is lowered, and the latest raised, by what the layout's
+# arrival with the constraints' driver differs from the lumped driver plus the table, so that neither hold at the
+# inputs nor setup reads better than flat timing. Both are timed with the derates, as the layout's arrival was.
+proc interpolated {indexes values transition} {
+  set last [expr {[llength $indexes] - 2}]
+  for {set i 0} {$i < $last && $transition > [lindex $indexes [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $indexes $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
+}
+set netlist $model_constraints/clock_load.v
+set file [open $netlist w]
+puts $file "module clock_load (input data, output load);\n  assign load = data;\nendmodule"
+close $file
+read_verilog $netlist
+link_design clock_load
+read_sdc $model_constraints/derates.sdc
+create_clock -name outside -period 1000
+set_input_delay 0 -clock outside [get_ports data]
+set shifts {}
+dict for {clock driver} $clock_drivers {
+  lassign $driver cell cell_pin
+  if {![dict exists $capacitances $clock rise] || ![dict exists $capacitances $clock fall]} {
+    error "clock $clock has a driver in the constraints but no capacitance in the model"
+  }
+  set_driving_cell -lib_cell $cell -pin $cell_pin [get_ports data]
+  foreach edge {rise fall} {
+    set_load -$edge -pin_load [dict get $capacitances $clock $edge] [get_ports load]
+  }
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set property arrival_${side}_$edge
+      set lumped [get_property [get_ports load] $property]
+      set slew [get_property [get_ports load] slew_${side}_$edge]
+      set table [interpolated [dict get $transitions $clock] [dict get $insertion "$clock $property"] $slew]
+      set shift [expr {[dict get $driven $clock $property] - $lumped - $table}]
+      set shift [expr {$side eq "min" ? min(0.0, $shift) : max(0.0, $shift)}]
+      dict set shifts $clock $property $shift
+      dict set insertion "$clock $property" [lmap value [dict get $insertion "$clock $property"] { expr {$value + $shift} }]
+    }
+  }
+}
+
 set raises [concat {*}[lmap {port edges} $raise { dict values $edges }]]
 puts [format "hold constraints of %d inputs raised by %.2f to %.2f ps" [dict size $raise] \
   [tcl::mathfunc::min {*}$raises] [tcl::mathfunc::max {*}$raises]]
 set factors [concat {*}[lmap {port properties} $ratios { dict values $properties }]]
 puts [format "arcs of %d outputs scaled by %.4f to %.4f" [dict size $ratios] \
   [tcl::mathfunc::min {*}$factors] [tcl::mathfunc::max {*}$factors]]
+dict for {clock properties} $shifts {
+  puts [format "insertion delay of %s moved by %s ps" $clock \
+    [join [lmap {property shift} $properties { format "%s %+.2f" $property $shift }] {, }]]
+}
 dict for {key values} $insertion {
   puts [format "insertion delay of %s from %.1f to %.1f ps" $key [lindex $values 0] [lindex $values end]]
 }

@@ -51,8 +51,13 @@ if {[info exists ::env(CORNER)]} {
   # choosing, so the model would read better than flat timing of the layout. What the model needs instead is
   # measured here, and flow/model.tcl writes it into the corner's Liberty: the ratio of each output's derated
   # to its plain arrival, and each clock's derated arrival at the register that its port budgets count from.
+  # The clock tree delays count to the registers that the hand-off constraints refer the port budgets to, which
+  # were chosen with both corners loaded. This session's own constraints, with one corner, can pick another.
+  set file [open $views/uopc_func.sdc]
+  set handed [read $file]
+  close $file
   set references {}
-  foreach line [split $written \n] {
+  foreach line [split $handed \n] {
     if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
         $line -> clock pin]} {
       dict set references $clock $pin 1
@@ -93,6 +98,7 @@ if {[info exists ::env(CORNER)]} {
   }
 
   set insertion {}
+  set clock_edges {}
   dict for {clock pin} $references {
     if {![dict exists $transitions $clock]} {
       error "the model states no clock tree delays for $clock"
@@ -105,6 +111,7 @@ if {[info exists ::env(CORNER)]} {
       set rise 0
       set fall [expr {$period / 2.0}]
     }
+    dict set clock_edges $clock [list $rise $fall]
     foreach transition [dict get $transitions $clock] {
       set_input_transition $transition [get_ports $clock]
       foreach {property edge} [list arrival_min_rise $rise arrival_min_fall $fall arrival_max_rise $rise arrival_max_fall $fall] {
@@ -140,6 +147,7 @@ if {[info exists ::env(CORNER)]} {
   # lumped pin capacitance that a driver outside will see in its place.
   set clock_ports [dict keys $references]
   set drivers {}
+  set clock_drivers {}
   foreach path [glob $constraint_folder/*.sdc] {
     set file [open $path]
     foreach line [split [read $file] \n] {
@@ -149,6 +157,8 @@ if {[info exists ::env(CORNER)]} {
       foreach port [subst $objects] {
         if {[get_name $port] ni $clock_ports} {
           dict set drivers [get_name $port] [list $cell $cell_pin]
+        } else {
+          dict set clock_drivers [get_name $port] [list $cell $cell_pin]
         }
       }
     }
@@ -187,7 +197,27 @@ if {[info exists ::env(CORNER)]} {
     }
   }
 
+  # Each clock port's driver is timed over the port wire of the layout too, at the register that the budgets count
+  # from and with the derates, as the insertion delays above, so that flow/model.tcl can hold the model's
+  # insertion to it.
+  read_sdc $model_constraints/derates.sdc
+  set driven {}
+  dict for {clock driver} $clock_drivers {
+    set_driving_cell -lib_cell [lindex $driver 0] -pin [lindex $driver 1] [get_ports $clock]
+    lassign [dict get $clock_edges $clock] rise fall
+    set pin [dict get $references $clock]
+    foreach {property edge} [list arrival_min_rise $rise arrival_min_fall $fall arrival_max_rise $rise arrival_max_fall $fall] {
+      dict set driven $clock $property [expr {[get_property [get_pins $pin] $property] - $edge}]
+    }
+  }
+  if {[lsort [dict keys $driven]] ne [lsort $clock_ports]} {
+    error "the constraints give the clocks [lsort $clock_ports] drivers only on [lsort [dict keys $driven]]"
+  }
+
   set file [open $model_constraints/layout.tcl w]
+  puts $file [list set clock_drivers $clock_drivers]
+  puts $file [list set driven $driven]
+  puts $file [list set transitions $transitions]
   puts $file [list set ratios $ratios]
   puts $file [list set insertion $insertion]
   puts $file [list set drivers $drivers]

@@ -66,9 +66,13 @@ check-views-faults: $(VIEWS) $(VIEWS_CHECK_INPUTS) $(FLAT_LOGS) tests/cases/view
 	-$(call LOGGED,$(VIEWS_CHECKS)/faults/gate_unlisted.log,python3 scripts/views_gate.py /dev/null $(VIEWS_CHECKS)/faults/gate.log)
 	head -1 $(VIEWS_CHECKS)/faults/gate.log > $(VIEWS_CHECKS)/faults/cut.log
 	-$(call LOGGED,$(VIEWS_CHECKS)/faults/gate_cut.log,python3 scripts/views_gate.py signoff/pending $(VIEWS_CHECKS)/faults/cut.log)
+	printf 'views-fill-ff-hold  listed\n' > $(VIEWS_CHECKS)/faults/stale_pending
+	sed 's/^FAIL/PASS/; s/ 1 failed/ 0 failed/' $(VIEWS_CHECKS)/faults/gate.log > $(VIEWS_CHECKS)/faults/passed.log
+	-$(call LOGGED,$(VIEWS_CHECKS)/faults/gate_stale.log,python3 scripts/views_gate.py $(VIEWS_CHECKS)/faults/stale_pending $(VIEWS_CHECKS)/faults/passed.log)
 	@$(call MUST_FAIL,$(VIEWS_CHECKS)/faults/gate_unlisted.log,'^FAIL views gate: FAIL model against flat fill ff hold')
 	@$(call MUST_FAIL,$(VIEWS_CHECKS)/faults/gate_cut.log,'did not run to its summary')
-	@echo "the views gate fails on an unlisted comparison and on a log cut short, as it must"
+	@$(call MUST_FAIL,$(VIEWS_CHECKS)/faults/gate_stale.log,'views-fill-ff-hold is listed .* but does not fail')
+	@echo "the views gate fails on an unlisted comparison, on a log cut short and on a listed comparison that passes, as it must"
 
 # The slow model is written again by the flow's own scripts, from a copy of the constraints without the
 # derates, and must read better than flat timing of the layout.

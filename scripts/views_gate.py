@@ -13,8 +13,9 @@ try:
 except OSError as error:
     sys.exit(f"FAIL views gate: {pending_path}: {error.strerror}")
 
-comparison = re.compile(r"^FAIL model against flat (\S+) (\S+) (\S+): (.*)$")
+comparison = re.compile(r"^(PASS|FAIL) model against flat (\S+) (\S+) (\S+): (.*)$")
 failures = 0
+failing = set()
 for log in logs:
     try:
         lines = open(log).read().splitlines()
@@ -27,14 +28,21 @@ for log in logs:
         failures += 1
         continue
     for line in lines:
+        match = comparison.match(line)
+        key = f"views-{match[2]}-{match[3]}-{match[4]}".lower() if match else None
         if not line.startswith("FAIL"):
             continue
-        match = comparison.match(line)
-        key = f"views-{match[1]}-{match[2]}-{match[3]}".lower() if match else None
+        if key:
+            failing.add(key)
         if key and key in listed:
-            print(f"OPEN {key}: {match[4]} (listed in {pending_path})")
+            print(f"OPEN {key}: {match[5]} (listed in {pending_path})")
         else:
             print(f"FAIL views gate: {line}")
             failures += 1
+# a listed comparison that no longer fails must leave the list
+for key in sorted(listed):
+    if key.startswith("views-") and key not in failing:
+        print(f"FAIL views gate: {key} is listed in {pending_path} but does not fail")
+        failures += 1
 print(f"{'PASS' if failures == 0 else 'FAIL'} views gate: {failures} unlisted failures")
 sys.exit(1 if failures else 0)
