@@ -23,12 +23,18 @@ foreach line $model {
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
-set netlist $model_constraints/driver_load.v
-set file [open $netlist w]
-puts $file "module driver_load (input data, output load);\n  assign load = data;\nendmodule"
-close $file
-read_verilog $netlist
-link_design driver_load
+
+# one wire from an input to an output, linked as a design of its own, driven from a clock outside
+proc link_wire {folder name} {
+  set netlist $folder/$name.v
+  set file [open $netlist w]
+  puts $file "module $name (input data, output load);\n  assign load = data;\nendmodule"
+  close $file
+  read_verilog $netlist
+  link_design $name
+}
+
+link_wire $model_constraints driver_load
 create_clock -name outside -period 1000
 set_input_delay 0 -clock outside [get_ports data]
 set raise {}
@@ -61,12 +67,7 @@ proc interpolated {indexes values transition} {
   lassign [lrange $values $i [expr {$i + 1}]] y0 y1
   return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
 }
-set netlist $model_constraints/clock_load.v
-set file [open $netlist w]
-puts $file "module clock_load (input data, output load);\n  assign load = data;\nendmodule"
-close $file
-read_verilog $netlist
-link_design clock_load
+link_wire $model_constraints clock_load
 read_sdc $model_constraints/derates.sdc
 create_clock -name outside -period 1000
 set_input_delay 0 -clock outside [get_ports data]
