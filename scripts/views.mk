@@ -83,12 +83,13 @@ check-views-model-faults: $(VIEWS) $(VIEWS_CHECK_INPUTS) $(FLAT_LOGS) $(BUILD)/6
 	@mkdir -p $(MODEL_FAULTS)/constraints $(MODEL_FAULTS)/views
 	for file in $(CONSTRAINTS); do grep -v '^\s*set_timing_derate\s' $$file > $(MODEL_FAULTS)/constraints/$$(basename $$file); done
 	@! grep -q 'set_timing_derate' $(MODEL_FAULTS)/constraints/*.sdc
+	ln -s $(abspath $(BUILD)/views/uopc_func.sdc) $(MODEL_FAULTS)/views/uopc_func.sdc
 	CORNER=ss CONSTRAINTS=$(MODEL_FAULTS)/constraints VIEWS_OUT=$(MODEL_FAULTS)/views \
 	  $(LAYOUT) -log $(MODEL_FAULTS)/views_ss.log flow/views.tcl > /dev/null
 	CORNER=ss CONSTRAINTS=$(MODEL_FAULTS)/constraints VIEWS_OUT=$(MODEL_FAULTS)/views \
 	  $(LAYOUT) -log $(MODEL_FAULTS)/model_ss.log flow/model.tcl > /dev/null
 	@rm -f $(MODEL_FAULTS)/views/uopc_ss.spef
-	$(call FAULTY_VIEWS,$(MODEL_FAULTS)/views,uopc_ss.lib)
+	$(call FAULTY_VIEWS,$(MODEL_FAULTS)/views,uopc_ss.lib uopc_func.sdc)
 	-$(call LOGGED,$(MODEL_FAULTS)/ss.log,$(call VIEWS_CHECK,$(MODEL_FAULTS)/views,ss,$(MODEL_FAULTS)))
 	@grep -E '^(FAIL|PASS model against|[0-9]+ checks)' $(MODEL_FAULTS)/ss.log
 	@$(call MUST_FAIL,$(MODEL_FAULTS)/ss.log,'^PASS model ss' '^FAIL model against flat lookup ss setup' \
