@@ -127,9 +127,8 @@ signoff: all
 
 # The release starts from an empty build folder and ends with the release bars, under which nothing may stay
 # open. Its figures are compared with runs/signoff.csv, so a whole run with --record on the same layout
-# must have been committed first (make signoff SIGNOFF_FLAGS=--record), or the release run writes them itself
-# (RELEASE_FLAGS=--record) and the file is committed after it.
-RELEASE_FLAGS ?=
+# must have been committed first (make signoff SIGNOFF_FLAGS=--record). The sign-off command refuses to
+# record in a release run.
 release:
 	rm -rf $(BUILD) $(CHECKS)
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
