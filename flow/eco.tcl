@@ -219,7 +219,7 @@ for {set round 0} {$round < 10} {incr round} {
       if {[$pin is_top_level_port]} continue
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
-      # LVT swaps keep the setup slack that sign-off reports, the others only the repair margin
+      # a path under the setup margin takes back every swap on it, one under the keep slack its LVT swaps
       if {$slack < $eco_setup_margin || ([dict exists $swapped $name] && [dict get $swapped $name] eq "L")} {
         incr reverted [take_back $cell]
       }
