@@ -155,9 +155,9 @@ Each timing model holds the setup and hold checks of the inputs, the clock-to-ou
 capacitances and the insertion delay of ``clk`` and ``pclk`` (``min_clock_tree_path`` and
 ``max_clock_tree_path``). Its arcs carry the block's own derates, 5% on cells and wires and 10% on the
 macros, as flat timing of the layout counts them. The insertion delay is the clock's arrival at the
-register that the port budgets count from, with the early derate for the min and the late derate for
-the max value. At a sharp clock edge it is 271 and 316 ps for ``clk`` at SS and 173 and 198 ps at FF,
-and 43 and 50 ps for ``pclk`` at SS and 27 and 32 ps at FF. Each corner is written in a session of
+register that the handed-over constraints refer the port budgets to, with the early derate for the
+min and the late derate for the max value. At a sharp clock edge it is 279 and 325 ps for ``clk`` at SS
+and 177 and 206 ps at FF, and 42 and 52 ps for ``pclk`` at SS and 28 and 33 ps at FF (release 1.1). Each corner is written in a session of
 its own with only that corner's Liberty loaded, because with both loaded the fast model's
 clock-to-output delays no longer match the layout's. The models are written from a copy of the
 functional constraints without their input drivers, so that the top's own driver is counted once,
@@ -170,8 +170,19 @@ the ratio of the port's derated to its plain arrival (0.95 and 1.05 on every out
 output path passes a macro), writes the insertion delays above over the table of clock transitions,
 and raises each input's hold checks by what the pin, seen as a lumped capacitance, adds to the delay
 of the specified driver against the block's port wire, whose resistance hides part of the load
-(0.07 to 8.60 ps at SS, 0 to 5.26 ps at FF). Without the raise an outside driver would read slower
+(0.07 to 7.60 ps at SS, 0 to 5.14 ps at FF). Without the raise an outside driver would read slower
 into the model than into the layout, and hold would read better than it is.
+
+The same holds at the clock pins, where the tool also tables the tree from an ideal ramp at the port.
+The min insertion delay is therefore lowered by what the layout's arrival at the budgets' register,
+with the specified driver on the clock port, falls short of the driver into the lumped pin plus the
+table. In release 1.1 this is 3.5 and 3.9 ps (rise and fall) for ``clk`` and 1.9 and 1.8 ps for
+``pclk`` at SS, and 2.9, 3.6, 1.0 and 1.1 ps at FF. The max values are raised where the difference has
+the other sign, which it had at neither corner. The register is the one that the handed-over
+constraints name, chosen with both corners loaded. Each corner's own session, with one corner, chose
+another register, which the models took before release 1.1: on the first layout of release 1.1 its
+insertion read 1.7 ps late at FF, and with the driver difference the model read input hold at FF up
+to 3.1 ps better than flat timing.
 
 Timing the models at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -192,3 +192,35 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 6
      - 0
      - 51,814
+   * - :doc:`17_release_rel11`, ``r12``, release 1.1 layout with the stitching correction; sign-off's slack check
+     - views, slack and electrical checks
+     - +26.6
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755
+   * - :doc:`17_release_rel11`, ``r12`` ECO again, swaps taken back under 40 ps
+     - ECO, sign-off's slack check
+     - +26.3
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755
+   * - :doc:`17_release_rel11`, ``r12`` ECO again, swaps taken back under 55 ps
+     - ECO, sign-off's slack check
+     - +43.3
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755
+   * - :doc:`17_release_rel11`, ``rec12``, whole sign-off with ``--record`` on commit 93b8307
+     - sign-off, SIGNOFF PASS
+     - +43.3
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755

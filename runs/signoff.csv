@@ -7,18 +7,18 @@ uopc,bench_revalidation_cycles,69
 uopc,bench_uops_per_100_cycles,600
 uopc,bench_workload_from_ns,219
 uopc,bench_workload_to_ns,1119
-uopc,cell_area_um2,10102.9
+uopc,cell_area_um2,10316.2
 uopc,core_area_um2,80546
 uopc,die_area_um2,83086.9
 uopc,die_aspect,1.6
-uopc,excepted_endpoints,18618
+uopc,excepted_endpoints,18742
 uopc,exceptions,24
-uopc,hold_slack_ns,0.004269
+uopc,hold_slack_ns,0.019137
 uopc,max_delays_ns,10.901
 uopc,multicycles,7
 uopc,period_ns,0.901
-uopc,power_mw,311.764
-uopc,setup_slack_ns,0.033354
-uopc,synth_cells,47856
-uopc,timed_endpoints,107651
-uopc,wire_length_um,1.72991e+06
+uopc,power_mw,276.431
+uopc,setup_slack_ns,0.043266
+uopc,synth_cells,48898
+uopc,timed_endpoints,92881
+uopc,wire_length_um,1.74123e+06
