@@ -36,17 +36,17 @@ describes the layout as built, and its figures stand only in the table below, ea
      - layout
    * - clock trees
      - 1,013 tree buffers, 60 macro clock buffers and 191 clock gates, 60 of them on the macro clock
-       pins; macro clock pins within 18.9 ps of the mean register arrival at SS, largest macro clock
-       slew 28.3 ps
+       pins; macro clock pins within 18.8 ps of the mean register arrival at SS, largest macro clock
+       slew 29.0 ps
      - flow report
    * - global route of the flow
-     - 6 tracks over the adjusted capacity on 6 gcells
+     - 3 tracks over the adjusted capacity on 3 gcells
      - flow report
    * - static IR drop
      - 2.49% (17.5 mV) on the worse rail, against 3%
-     - sign-off run ``full6``
+     - sign-off run ``rec12``
 
-The layout is that of release 1.1 at commit 83a6cb4, on which the whole sign-off run ``full6``
+The layout is that of release 1.1 at commit 93b8307, on which the whole sign-off run ``rec12``
 recorded its figures. Its die and pins equal release 1.0's and 1.0.1's.
 
 Outline and macros
