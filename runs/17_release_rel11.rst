@@ -312,7 +312,9 @@ The views check lines of ``rec12``:
    PASS model against flat APB ff hold: model +28.2, flat +29.4, model minus flat -1.2 ps (from -25 to +2)
 
 A clean CI run of commit 93b8307 from a fresh clone, with an empty ``HOME`` and 4 threads, beside
-``rec12``'s layout and own checks: 23 steps passed, 0 failed, 1,463 s. The pictures under ``doc/`` are
+``rec12``'s layout and own checks: 23 steps passed, 0 failed, 1,463 s. Another, of commit 859f50d
+(which adds this record and ``rec12``'s figures) on a machine otherwise idle: 23 passed, 0 failed,
+1,284 s. The pictures under ``doc/`` are
 drawn again from ``rec12``'s layout.
 
 Not made: ``make release`` of release 1.1 from a fresh clone of the commit that holds ``rec12``'s
