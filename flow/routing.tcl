@@ -36,7 +36,7 @@ proc check_overflow {report limit label} {
 
 # detailed route, antennas, fill and extraction, with reports named after the stage
 proc route_detail {stage} {
-  global build route_time_limit fill_cells platform
+  global build route_time_limit fill_cells platform tree_modes
   detailed_route -output_drc $build/${stage}_drc.rpt -droute_time_limit $route_time_limit -verbose 1
   check_antennas -report_file $build/${stage}_antenna.rpt
 
@@ -45,4 +45,10 @@ proc route_detail {stage} {
   check_placement
 
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+  # The port budgets count from the register nearest the mean clock arrival, which the constraints choose as
+  # they are read. Read before the extraction, they chose one on the tree without wires, 10 ps early at SS.
+  foreach mode $tree_modes {
+    read_sdc -mode $mode constraints/uopc_$mode.sdc
+  }
 }

@@ -102,15 +102,14 @@ set route_time_limit 4800
 set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
 # eco
-# Every threshold swap is taken back where a path through it falls under 55 ps in the flow's timing. The flow
-# reads the input paths into the scheduler, the queue and the counters' clock gates at least 14 ps better than
-# sign-off does. Swaps kept at 40 ps left them at +26.3 ps in sign-off, below release 1.0.1's +36.1 ps, and at
-# 55 ps sign-off read +43.3 ps (run record 17).
-set eco_setup_margin 55
+# Every threshold swap is taken back where a path through it falls under 45 ps in the flow's timing. With the
+# constraints read again on the extracted wires, the flow reads the input paths up to 6 ps better than sign-off,
+# so 45 ps keeps release 1.0.1's +36.1 ps at SS (run record 18).
+set eco_setup_margin 45
 set vt_swap_slack 80
 # SLVT cells with less slack go to LVT instead, which leaks about a sixth as much as SLVT at SS.
 set vt_swap_low_slack 50
-set vt_swap_keep_slack 55
+set vt_swap_keep_slack 45
 # Swaps keep a tenth of the libraries' 320 ps slew limit in hand, since sign-off extracts the wires again.
 set vt_swap_max_slew 288
 # The incremental route counts the overflow of the whole layout again.
