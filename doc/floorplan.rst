@@ -47,7 +47,7 @@ describes the layout as built, and its figures stand only in the table below, ea
      - sign-off run ``rec12``
 
 The layout is that of release 1.1 at commit 93b8307, on which the whole sign-off run ``rec12``
-recorded its figures. Its die and pins equal release 1.0's and 1.0.1's.
+recorded its figures, and which the release run ``rel11`` of commit cd7819c built again byte for byte. Its die and pins equal release 1.0's and 1.0.1's.
 
 Outline and macros
 ------------------

@@ -266,15 +266,13 @@ leaves the block early enough for a path of its budget outside. The block's timi
 input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loads 4 fF. Delivery has the largest
 budget because rename sits farther away. Its outputs leave from the result queue's flops.
 
-The figures below are those of release 1.0.1, the release handed over. The views of release 1.1 keep
-the same abstract and pin order, and their check, with three hold comparisons at FF over the bar, is in
-run record 16; they are not handed over yet. The table below gives the worst slack at the ports of each
-interface in two ways, on the views that ``make views`` writes from the release layout, both in the
-layout tool. The model columns time the
-models in a wrapper as the top does (above), with the budgets, drivers and loads of ``uopc_func.sdc``
-(``make check-views``). The flat columns time the routed netlist ``uopc.v`` with the corner's SPEF
-and ``uopc_func.sdc`` as written, with propagated clocks and the block's derates, one corner a
-session (``make flat-ports``).
+The figures below are those of release 1.1, the release handed over, from the views check of its
+release run (run record 18). The table gives the worst slack at the ports of each interface in two
+ways, on the views that ``make views`` writes from the release layout, both in the layout tool. The
+model columns time the models in a wrapper as the top does (above), with the budgets, drivers and loads
+of ``uopc_func.sdc`` (``make check-views``). The flat columns time the routed netlist ``uopc.v`` with
+the corner's SPEF and ``uopc_func.sdc`` as written, with propagated clocks and the block's derates, one
+corner a session (``make flat-ports``).
 
 .. list-table::
    :header-rows: 1
@@ -288,61 +286,57 @@ session (``make flat-ports``).
      - Hold at FF, flat
      - Difference
    * - lookup
-     - +50.4
-     - +50.3
-     - +0.1
-     - +9.4
-     - +8.0
-     - +1.4
-   * - fill
-     - +53.2
-     - +65.8
-     - -12.6
-     - +7.6
-     - +7.0
-     - +0.6
-   * - invalidate
-     - +56.2
-     - +57.5
-     - -1.3
-     - +16.0
-     - +15.5
-     - +0.5
-   * - delivery
-     - +7.7
-     - +25.6
-     - -17.9
-     - +24.7
-     - +24.5
-     - +0.2
-   * - APB
-     - +4872.7
-     - +4873.0
-     - -0.3
+     - +45.4
+     - +48.1
+     - -2.7
+     - +23.1
      - +25.5
-     - +25.4
-     - +0.1
+     - -2.4
+   * - fill
+     - +61.1
+     - +62.1
+     - -1.0
+     - +22.5
+     - +24.8
+     - -2.3
+   * - invalidate
+     - +91.1
+     - +91.8
+     - -0.7
+     - +27.5
+     - +30.1
+     - -2.6
+   * - delivery
+     - +45.4
+     - +46.7
+     - -1.3
+     - +33.0
+     - +40.0
+     - -7.0
+   * - APB
+     - +5042.4
+     - +5042.7
+     - -0.3
+     - +28.2
+     - +29.4
+     - -1.2
 
-Slacks in ps. A model reads at most 1.4 ps better than flat timing, and at most 17.9 ps worse. The
-views check fails where a model reads more than 2 ps better or 25 ps worse than flat timing at any of
-these interfaces, so the top neither passes a path that fails in the layout nor repairs one that
-passes. The models read worse at the fill and delivery outputs because flat timing credits the clock
-path that the launching register shares with the budgets' register (18.1 ps on the worst delivery
-path), which a model cannot see. How the models' earlier figures split into their causes is given in
-the run record of release 1.0.1.
+Slacks in ps. A model never reads better than flat timing here, and at most 7.0 ps worse (delivery
+hold at FF). The views check fails where a model reads more than 2 ps better or 25 ps worse than flat
+timing at any of these interfaces, so the top neither passes a path that fails in the layout nor
+repairs one that passes. How the models' earlier figures split into their causes is given in the run
+records of releases 1.0.1 and 1.1.
 
 The two timers on the machine read the same flat files differently at outputs. For an output's setup
-check, OpenROAD's timer takes the late clock arrival at the budgets' register as the capture edge (349.3
-ps at SS) where the early one (300.2 ps) bounds it, and credits no shared clock path. It reads delivery
-setup at +56.5 ps, 30.9 ps better than the layout tool's +25.6 ps, and fill setup at +74.5 against +65.8
-ps, while inputs and hold agree within 0.3 ps at the core clock. At APB, whose worst hold is at an
-output, it reads hold 5.4 ps better at FF (+30.8 against +25.4 ps). The figures in this section are the
-layout tool's. The sign-off command times the ports with OpenROAD, so its figures at the outputs carry
-the same optimism: the release runs ``rel1`` and ``rel2`` read output setup at SS at +59.9 ps, at
-``dlv_uops[177]`` too. At 25.6 ps the layout tool's reading of delivery still meets the budget. The
-sign-off run also picks the budgets' register in its own session (``u_queue.g_entry[3].entry_word[237]``
-at SS, where ``uopc_func.sdc`` names ``u_lookup.g_way[3].data1_word[144]``). Its worst slacks from the
-input ports differ from the flat columns by up to 6 ps, and fill hold at FF is +4.3 ps there.
+check, OpenROAD's timer takes the late clock arrival at the budgets' register as the capture edge where
+the early one bounds it, and credits no shared clock path. On release 1.0.1's layout (349.3 against
+300.2 ps at SS) it read delivery setup at +56.5 ps, 30.9 ps better than the layout tool's +25.6 ps, and
+fill setup at +74.5 against +65.8 ps, while inputs and hold agreed within 0.3 ps at the core clock. At
+APB, whose worst hold is at an output, it read hold 5.4 ps better at FF (+30.8 against +25.4 ps). The
+figures in this section are the layout tool's. The sign-off command times the ports with OpenROAD, so
+its figures at the outputs carry the same optimism. It also picks the budgets' register in its own
+session on its own parasitics: on release 1.1's layout ``u_line_state.g_set[23].set_nru[0]`` at SS,
+where ``uopc_func.sdc`` names ``u_fill.buffer_imm[67]``.
 
 Exceptions to repeat at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,8 +385,8 @@ running north to south over the core, with the two nets 5.4 um apart. They are t
 block's M8 and M9 mesh, which carries nothing else, and the top joins them there.
 
 The limit of 3% static IR drop on each rail is shared between the block and the top, since their drops
-add. The release runs ``rel1`` and ``rel2`` on the layout of release 1.0, which release 1.0.1 keeps,
-give the block 2.49% (17.5 mV of 0.70 V) on the worse rail, with ideal supplies on the M9 pins of each
+add. The release run ``rel11`` of release 1.1 gives the block 2.49% (17.5 mV of 0.70 V) on the worse
+rail, as the release runs of releases 1.0 and 1.0.1 did, with ideal supplies on the M9 pins of each
 net and the macros' power counted as :ref:`doc-floorplan` describes. The block therefore takes 2.5% of
 the chip's budget on the worse rail, and the top's grid may drop at most 0.50% (3.5 mV) up to the
 block's pins.

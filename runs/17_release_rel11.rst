@@ -318,4 +318,4 @@ A clean CI run of commit 93b8307 from a fresh clone, with an empty ``HOME`` and 
 drawn again from ``rec12``'s layout.
 
 Not made: ``make release`` of release 1.1 from a fresh clone of the commit that holds ``rec12``'s
-``runs/signoff.csv``. It is the next run.
+``runs/signoff.csv``. It was made next and is recorded in run record 18.

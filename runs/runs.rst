@@ -224,3 +224,27 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 3
      - 0
      - 51,755
+   * - :doc:`18_release_rel11`, ``rel11``, ``make release`` of commit cd7819c (release 1.1)
+     - sign-off, SIGNOFF PASS under the release bars
+     - +43.3
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755
+   * - :doc:`18_release_rel11`, constraints read again after extraction, swaps taken back under 45 ps
+     - ECO, sign-off's slack check
+     - +43.3
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755
+   * - :doc:`18_release_rel11`, ``rec13``, whole sign-off with ``--record`` on commit a978fa1
+     - sign-off, SIGNOFF PASS
+     - +43.3
+     - 0
+     - +19.1
+     - 3
+     - 0
+     - 51,755

@@ -17,7 +17,7 @@ uopc,hold_slack_ns,0.019137
 uopc,max_delays_ns,10.901
 uopc,multicycles,7
 uopc,period_ns,0.901
-uopc,power_mw,276.431
+uopc,power_mw,276.218
 uopc,setup_slack_ns,0.043266
 uopc,synth_cells,48898
 uopc,timed_endpoints,92881
