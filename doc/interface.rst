@@ -374,6 +374,32 @@ acceptance E0 of the lookup that starts a sweep.
        is invalid after the reset.
    * - commands and resets
      - See :ref:`registers-handshake`.
+   * - lookup and way disable
+     - Let D be the edge at which the core loads the way mask (:ref:`spec-way-disable`). A lookup
+       accepted at D-1 or later never hits a way out of service. One accepted at D-2 or earlier may
+       still hit a way that leaves service, and delivers the line that the way held, also when it
+       is delivered after the write completes. Every lookup accepted after the write completes
+       misses in every way out of service.
+   * - fill and way disable
+     - A fill accepted at D-2 or later, or waiting at D-2, never chooses a way out of service. A
+       fill accepted earlier that chose a way now out of service writes that way's macros, but its
+       line is invalid from D+1 on. Either is counted in ``FILLS``. With all 12 ways out of
+       service a fill is accepted, counted and not written.
+   * - invalidate or sweep and way disable
+     - They work as before. Lines in a way out of service are already invalid, and a clear by the
+       mask and a clear by an invalidate or sweep at one edge both take effect.
+   * - NRU bits and way disable
+     - Ways out of service count as marked. When every way in service of a set is marked, the
+       fill chooses the lowest way in service and its write clears the other bits of the set
+       (:ref:`spec-fill`).
+   * - MBIST and way disable
+     - A mask loaded while MBIST runs takes effect at once. MBIST still tests all 48 macros and
+       clears every valid bit at its end.
+   * - way disable and the same value
+     - A write of the value already held runs the handshake, completes, and changes nothing.
+   * - way disable and resets
+     - A core reset keeps the mask, which loads ``WAY_DISABLE`` at every edge of the reset. A
+       register-file reset returns every way to service (:ref:`interface-reset`).
 
 .. _interface-reset:
 
@@ -394,6 +420,14 @@ every line is invalid and the result queue is empty.
 ``apb_pready`` follows the same rule on ``pclk`` edges under ``presetn``. An access in its access
 phase while the register file is in reset waits, and an access still held there after the release
 is completed as a new access.
+
+The way mask equals ``WAY_DISABLE`` when a core reset ends, so a fill accepted at R+3 already
+avoids every way out of service, and a lookup then misses because every line is invalid. A
+register-file reset clears the mask at the second ``clk`` edge after its synchronizer samples
+``presetn`` low, and the mask stays clear until the next ``WAY_DISABLE`` write. The core's ports
+are not affected by that reset, and an access in the first ``clk`` cycle after ``presetn`` rises
+sees every way in service. Because the valid bits of a way out of service are clear, the ways
+return empty.
 
 The minimum reset lengths and what each domain sees of the other's reset are given in
 :ref:`spec-resets`.

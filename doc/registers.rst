@@ -3,8 +3,9 @@
 Registers
 =========
 
-The register file is a 32-bit APB4 slave on ``pclk``. It holds the cache enable, passes the flush,
-MBIST start and snapshot commands to the core through a four-phase handshake, and reads the MBIST
+The register file is a 32-bit APB4 slave on ``pclk``. It holds the cache enable and the way disable,
+passes them and the flush, MBIST start and snapshot commands to the core through a four-phase
+handshake, and reads the MBIST
 results and event counters from snapshot registers that the core fills on command. Addresses are
 byte addresses on ``apb_paddr[11:0]``, and every register is one aligned word.
 
@@ -35,6 +36,11 @@ Register map
      - read, live
      - none
      - [0] ``core_reset``, [1] ``enable_seen``
+   * - 0x00C
+     - ``WAY_DISABLE``
+     - read, write
+     - 0
+     - [11:0] ``way_out``, from release 1.2
    * - 0x010
      - ``MBIST_STATUS``
      - read, snapshot
@@ -106,6 +112,9 @@ are cleared only by the core reset.
    * - ``STATUS.enable_seen``
      - [1]
      - the enable as the ``clk`` domain holds it, synchronized back into ``pclk``
+   * - ``WAY_DISABLE.way_out``
+     - [11:0]
+     - bit w at 1 takes way w out of service (:ref:`spec-way-disable`)
    * - ``MBIST_STATUS.busy``
      - [0]
      - MBIST has been started and is not done
@@ -134,8 +143,11 @@ Access
 ------
 
 Reads complete without wait states, and so do writes to ``CTRL``. A write to ``CMD`` completes when
-the core has carried out the command, which takes wait states. ``CTRL`` takes bit 0 only when
-``apb_pstrb[0]`` is 1. A write with ``apb_pstrb[0]`` at 0 changes nothing and is not an error.
+the core has carried out the command, and a write to ``WAY_DISABLE`` when the core has loaded the
+way mask, both with wait states. ``CTRL`` takes bit 0 only when ``apb_pstrb[0]`` is 1. A write with
+``apb_pstrb[0]`` at 0 changes nothing and is not an error. ``WAY_DISABLE`` takes bits [7:0] when
+``apb_pstrb[0]`` is 1 and bits [11:8] when ``apb_pstrb[1]`` is 1. Its other bits keep their value,
+and the write runs the handshake whatever its strobes.
 
 ``apb_pslverr`` is set, with ``apb_prdata`` at 0, in the cases below. Every other access completes
 without error.
@@ -154,7 +166,7 @@ without error.
      - error, no effect
    * - a write to ``CMD`` with ``apb_pstrb[0]`` at 0
      - error, no effect
-   * - a write to ``CMD`` while ``STATUS.core_reset`` is 1
+   * - a write to ``CMD`` or ``WAY_DISABLE`` while ``STATUS.core_reset`` is 1
      - error, no effect
    * - a write to ``CMD`` during which the register file sees a core reset
      - error. The reset undoes the command's effect.
@@ -164,10 +176,11 @@ without error.
 Command handshake
 -----------------
 
-A valid write to ``CMD`` starts a four-phase handshake between the domains.
+A valid write to ``CMD`` or ``WAY_DISABLE`` starts a four-phase handshake between the domains.
 
 #. The register file raises the request, with the two-bit command code held stable beside it
-   (0 flush, 1 MBIST start, 2 snapshot).
+   (0 flush, 1 MBIST start, 2 snapshot, 3 way disable). A ``WAY_DISABLE`` write takes its new
+   value into the register at this point, and the register holds it stable as the command's data.
 #. The core sees the request through a two-flop synchronizer. It takes the request only if it has
    seen the request low since its own reset ended. It carries out the command and raises the
    acknowledge once the command is done.
@@ -189,16 +202,19 @@ A command is done at these points.
      - MBIST has started, or at once when it is already running
    * - ``snapshot``
      - the snapshot registers hold the new copy
+   * - way disable
+     - the way mask holds the new value (edge D of :ref:`spec-way-disable`)
 
 A core reset ends the handshake from the core's side. The register file then completes a ``CMD``
-write in progress with an error, and answers every ``CMD`` write with an error until
-``STATUS.core_reset`` is 0 again. After the core's reset, a request that was raised before it is not
+write in progress with an error, and answers every ``CMD`` and ``WAY_DISABLE`` write with an error
+until ``STATUS.core_reset`` is 0 again. A ``WAY_DISABLE`` write in progress completes without an
+error instead, because the way mask loads the register during the core's reset. After the core's reset, a request that was raised before it is not
 taken until the register file has lowered it once.
 
 A register file reset lowers the request and abandons the write. The core still carries out a
 command it has already taken, but it does not acknowledge a command whose request fell before the
 command was done. The next request is therefore taken as a new command. A running MBIST goes on,
-and ``CTRL.enable`` returns to 1.
+``CTRL.enable`` returns to 1, and ``WAY_DISABLE`` and the way mask return to 0.
 
 Snapshot
 --------

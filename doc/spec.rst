@@ -170,9 +170,11 @@ field except the thread and the error bit. The error bit is set when a way of th
 bit was set at both samples fails parity. Such a way never hits, and its valid bit is cleared with
 the lookup's result.
 
-On a hit the way's NRU bit is set. Setting a bit that would leave all 12 bits of a set at one
-clears the other 11 instead. When a hit and a fill write set bits in the same set at the same edge,
-both bits are set, and if all 12 would then be at one, only the bits set at that edge remain.
+On a hit the way's NRU bit is set. Setting a bit that would leave every way in service marked
+clears the other bits of the set instead. Ways out of service (:ref:`spec-way-disable`) count as
+marked in this rule, so with all 12 ways in service a set never holds 12 marks. When a hit and a
+fill write set bits in the same set at the same edge, both bits are set, and if every way in
+service would then be marked, only the bits set at that edge remain.
 
 .. _spec-fill:
 
@@ -184,13 +186,17 @@ and then writes the four macros of one way and sets that way's valid and NRU bit
 chosen in this order:
 
 #. A valid way with good parity whose tag, start offset and mode equal the fill's.
-#. Else the lowest-numbered invalid way.
-#. Else the lowest-numbered way whose NRU bit is clear.
+#. Else the lowest-numbered invalid way in service.
+#. Else the lowest-numbered way in service whose NRU bit is clear.
+#. Else the lowest-numbered way in service.
 
-Rewriting a matching line in place keeps every way match one-hot. Because the NRU rule never leaves
-all 12 bits at one, the third choice always exists. The written tag word holds the fill's tag, mode
-and start offset, the crossing bit from the lengths, the parity bit and zero spare bits. A way with
-bad parity is never the matching way, and the fill's tag read neither clears nor counts it.
+Rewriting a matching line in place keeps every way match one-hot. A way out of service is never
+valid, so it is never the matching way. The fourth choice is reached only in a set whose NRU bits
+were stored before a change of ``WAY_DISABLE``, and its write then clears the other bits of the set.
+With all 12 ways out of service no way is chosen, and the fill is accepted and counted but not
+written. The written tag word holds the fill's tag, mode and start offset, the crossing bit from
+the lengths, the parity bit and zero spare bits. A way with bad parity is never the matching way,
+and the fill's tag read neither clears nor counts it.
 
 .. _spec-invalidate:
 
@@ -254,6 +260,60 @@ Enable
 sweeps, flush and MBIST work as usual. Parity checks and the error bit are not affected. The enable
 crosses into ``clk`` through a two-flop synchronizer, and each lookup applies the value that the
 synchronizer holds during its L3 cycle.
+
+.. _spec-way-disable:
+
+Way disable
+-----------
+
+From release 1.2 the register ``WAY_DISABLE`` takes ways out of service, so that the cache can go
+on working around a macro that MBIST has found faulty (:ref:`integration-way-disable`). A set bit w
+takes way w out of service. The way then never hits, because its 64 valid bits are cleared when it
+leaves service and are never set while it is out, and no fill chooses it. Fills use the ways in
+service under the rules above. Invalidates, sweeps, flush, parity checks and MBIST work as before,
+and MBIST tests all 48 macros whatever the register holds. The lookup path gains no logic, since
+the disable acts only through the valid bits and the fill's way choice.
+
+The core keeps its own copy of the register, the way mask, in ``clk`` flops. A write of
+``WAY_DISABLE`` reaches the core through the command handshake of the register file
+(:ref:`registers-handshake`), with the 12-bit value held stable beside the request. Let D be the
+``clk`` edge at which the core loads the mask. It raises the acknowledge at the same edge.
+
+.. list-table:: Effect of a new mask
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Effect
+   * - D
+     - the mask holds the new value, and the fill's way choice uses it from the next edge on
+   * - D+1
+     - the valid bits of every way out of service are cleared in all 64 sets, and fill writes no
+       longer set them
+   * - D+2 and later
+     - no lookup hits a way out of service
+
+A lookup whose L3 result is registered at D or D+1 may still hit a way that leaves service, and
+it is delivered as a hit with the line that the way held. A fill whose way choice was registered
+before D+1 and whose write comes at D or later writes the macros of that way, but its line is
+invalid from D+1 on. The register file lowers the request only after its two-flop synchronizer
+has seen the acknowledge, and completes the write only after it has seen the acknowledge fall
+again, at least four ``pclk`` periods (44 ``clk`` cycles) after D. The bound from the write's
+completion is therefore zero ``clk`` cycles: no lookup accepted at a ``clk`` edge after the
+completion hits a way that the write took out of service, and no fill accepted then is written to
+it.
+
+A way put back in service starts empty, because its valid bits stayed clear while it was out. A
+stale line in its macros never hits again, and the way is the lowest invalid one of every set in
+which no lower way is invalid. A write of the value that the register already holds runs the same
+handshake and changes nothing in the core.
+
+The mask is cleared by the register-file reset, through a third two-flop reset synchronizer that
+samples ``presetn`` on ``clk``. The core reset does not clear it. While the core is in reset the
+mask loads ``WAY_DISABLE`` at every edge instead. The register changes only at the start of a write
+that the register file accepts while it sees the core out of reset, and that write starts at least
+18 ns before the end of any core reset that it overlaps, so the mask equals the register when the
+core leaves reset (:ref:`spec-resets`).
 
 Parity
 ------
@@ -658,6 +718,15 @@ at the four-phase handshake of commands and snapshots.
      - ``clk``
      - ``pclk``
      - held stable while read, qualified by the handshake
+   * - ``WAY_DISABLE`` into the way mask
+     - ``pclk``
+     - ``clk``
+     - held stable while the request is high and while the core is in reset, loaded on the
+       synchronized request or during the core reset
+   * - ``presetn`` into the way mask's reset
+     - ``pclk``
+     - ``clk``
+     - two-flop reset synchronizer
 
 Every ready output and ``dlv_valid`` leaves from flops on ``clk``, and ``apb_pready`` from flops on
 ``pclk``.
@@ -836,14 +905,16 @@ their reset is low.
      - 40 ns (45 ``clk`` cycles, four ``pclk`` periods)
      - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
        state, counters and snapshot registers. The arrays keep their content, but every line is
-       invalid.
-     - ``STATUS.core_reset`` at 1. A command write ends with ``pslverr`` and has no effect, and a
-       command in progress when the reset is seen ends with ``pslverr``.
+       invalid. The way mask is not cleared, and follows ``WAY_DISABLE`` during the reset.
+     - ``STATUS.core_reset`` at 1. A ``CMD`` or ``WAY_DISABLE`` write ends with ``pslverr`` and
+       has no effect. A ``CMD`` write in progress when the reset is seen ends with ``pslverr``,
+       and a ``WAY_DISABLE`` write in progress then ends without error.
    * - ``presetn``
      - four ``pclk`` cycles (40 ns)
-     - ``CTRL`` to its reset value, the pending command handshake
-     - the enable returns to 1. A command the core has taken runs to its end without an
-       acknowledge, and a running MBIST goes on.
+     - ``CTRL`` and ``WAY_DISABLE`` to their reset values, the pending command handshake, and the
+       way mask two ``clk`` edges after the reset is sampled
+     - the enable returns to 1 and every way returns to service. A command the core has taken runs
+       to its end without an acknowledge, and a running MBIST goes on.
 
 The register file learns of a core reset through its two-flop synchronizer on ``pclk``. Low for four
 ``pclk`` periods, ``rst_n`` keeps the core's out-of-reset flop low across at least three ``pclk``
