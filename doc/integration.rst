@@ -76,6 +76,40 @@ The request ports are not ready while MBIST runs, and every line is invalid afte
 are read the same way, a snapshot command followed by reads. The registers are listed in
 :ref:`doc-registers`.
 
+.. _integration-way-disable:
+
+Taking a way out of service
+---------------------------
+
+From release 1.2, software can take a way out of service when MBIST finds one of its macros faulty,
+and the cache goes on working with the other ways (:ref:`spec-way-disable`). Releases 1.1 and
+earlier have no ``WAY_DISABLE`` register and answer an access to 0x00C with ``pslverr``, as they
+answer every address outside the map.
+
+#. Write 0 to ``CTRL`` so that every lookup misses. MBIST leaves every line invalid, and until the
+   faulty way is out of service, fills may write it again.
+#. Run MBIST as above. Write 0x2 to ``CMD``, then write 0x4 to ``CMD`` and read ``MBIST_STATUS``
+   until ``done`` is 1.
+#. If ``MBIST_STATUS.fail`` is 1, read ``MBIST_FAIL_LO``, ``MBIST_FAIL_HI`` and
+   ``MBIST_STATUS.first_fail_macro``, which the same snapshot holds. Macro m is numbered
+   4 x way + kind, so it belongs to way m / 4, rounded down (:ref:`doc-mbist-map`).
+#. Read ``WAY_DISABLE``, set the bit of each failing way, and write the value back, so that ways
+   already out of service stay out.
+#. Write 1 to ``CTRL``. Lines that fills wrote into the faulty way meanwhile were cleared when
+   the way left service.
+
+The write completes once the core has loaded the way mask. From then on no lookup hits that way and
+no fill writes it. A write while ``STATUS.core_reset`` is 1 ends with ``pslverr`` and has no effect,
+and is repeated once the core is out of reset.
+
+MBIST tests all 48 macros whatever ``WAY_DISABLE`` holds, so it can be run again with the way out of
+service before the way is put back by a write that clears its bit. A way put back in service starts
+empty.
+
+A reset of either domain alone keeps the way mask, which ``WAY_DISABLE`` reads back, so a faulty way
+never returns to service behind software's back. Only both resets together, as at power-up, clear
+it, and software then runs MBIST again before it enables the cache.
+
 Scan
 ----
 

@@ -381,10 +381,10 @@ acceptance E0 of the lookup that starts a sweep.
        is delivered after the write completes. Every lookup accepted after the write completes
        misses in every way out of service.
    * - fill and way disable
-     - A fill accepted at D-2 or later, or waiting at D-2, never chooses a way out of service. A
-       fill accepted earlier that chose a way now out of service writes that way's macros, but its
-       line is invalid from D+1 on. Either is counted in ``FILLS``. With all 12 ways out of
-       service a fill is accepted, counted and not written.
+     - A fill accepted at D-2 or later, or waiting at D-2, never chooses a way out of service, even
+       one that held the same line. A fill accepted earlier that chose a way now out of service
+       writes that way's macros, but its line is invalid from D+1 on. Either is counted in
+       ``FILLS``. With all 12 ways out of service a fill is accepted, counted and not written.
    * - invalidate or sweep and way disable
      - They work as before. Lines in a way out of service are already invalid, and a clear by the
        mask and a clear by an invalidate or sweep at one edge both take effect.
@@ -398,8 +398,8 @@ acceptance E0 of the lookup that starts a sweep.
    * - way disable and the same value
      - A write of the value already held runs the handshake, completes, and changes nothing.
    * - way disable and resets
-     - A core reset keeps the mask, which loads ``WAY_DISABLE`` at every edge of the reset. A
-       register-file reset returns every way to service (:ref:`interface-reset`).
+     - A reset of either domain alone keeps the mask. Only both resets together clear it
+       (:ref:`interface-reset`).
 
 .. _interface-reset:
 
@@ -421,13 +421,12 @@ every line is invalid and the result queue is empty.
 phase while the register file is in reset waits, and an access still held there after the release
 is completed as a new access.
 
-The way mask equals ``WAY_DISABLE`` when a core reset ends, so a fill accepted at R+3 already
-avoids every way out of service, and a lookup then misses because every line is invalid. A
-register-file reset clears the mask at the second ``clk`` edge after its synchronizer samples
-``presetn`` low, and the mask stays clear until the next ``WAY_DISABLE`` write. The core's ports
-are not affected by that reset, and an access in the first ``clk`` cycle after ``presetn`` rises
-sees every way in service. Because the valid bits of a way out of service are clear, the ways
-return empty.
+The way mask keeps its value through a reset of either domain alone. After a core reset, a fill
+accepted at R+3 avoids every way out of service, and a lookup then misses because every line is
+invalid. A register-file reset alone does not reach the core's ports, and an access in the first
+``clk`` cycle after ``presetn`` rises sees the same ways in service as before it. The mask is
+cleared only at ``clk`` edges at which both synchronized resets are asserted, as at power-up, and
+the ways then return empty, because the valid bits of a way out of service are clear.
 
 The minimum reset lengths and what each domain sees of the other's reset are given in
 :ref:`spec-resets`.

@@ -39,7 +39,7 @@ Register map
    * - 0x00C
      - ``WAY_DISABLE``
      - read, write
-     - 0
+     - 0 at power-up
      - [11:0] ``way_out``, from release 1.2
    * - 0x010
      - ``MBIST_STATUS``
@@ -114,7 +114,9 @@ are cleared only by the core reset.
      - the enable as the ``clk`` domain holds it, synchronized back into ``pclk``
    * - ``WAY_DISABLE.way_out``
      - [11:0]
-     - bit w at 1 takes way w out of service (:ref:`spec-way-disable`)
+     - bit w at 1 takes way w out of service (:ref:`spec-way-disable`). Reads return the way mask
+       that the core holds. A reset of either domain alone keeps it, and it is cleared only while
+       both are in reset.
    * - ``MBIST_STATUS.busy``
      - [0]
      - MBIST has been started and is not done
@@ -146,8 +148,8 @@ Reads complete without wait states, and so do writes to ``CTRL``. A write to ``C
 the core has carried out the command, and a write to ``WAY_DISABLE`` when the core has loaded the
 way mask, both with wait states. ``CTRL`` takes bit 0 only when ``apb_pstrb[0]`` is 1. A write with
 ``apb_pstrb[0]`` at 0 changes nothing and is not an error. ``WAY_DISABLE`` takes bits [7:0] when
-``apb_pstrb[0]`` is 1 and bits [11:8] when ``apb_pstrb[1]`` is 1. Its other bits keep their value,
-and the write runs the handshake whatever its strobes.
+``apb_pstrb[0]`` is 1 and bits [11:8] when ``apb_pstrb[1]`` is 1. Its other bits keep the mask's
+value, and the write runs the handshake whatever its strobes.
 
 ``apb_pslverr`` is set, with ``apb_prdata`` at 0, in the cases below. Every other access completes
 without error.
@@ -170,6 +172,8 @@ without error.
      - error, no effect
    * - a write to ``CMD`` during which the register file sees a core reset
      - error. The reset undoes the command's effect.
+   * - a write to ``WAY_DISABLE`` during which the register file sees a core reset
+     - error. The mask holds the old or the new value, which a read shows.
 
 .. _registers-handshake:
 
@@ -179,8 +183,8 @@ Command handshake
 A valid write to ``CMD`` or ``WAY_DISABLE`` starts a four-phase handshake between the domains.
 
 #. The register file raises the request, with the two-bit command code held stable beside it
-   (0 flush, 1 MBIST start, 2 snapshot, 3 way disable). A ``WAY_DISABLE`` write takes its new
-   value into the register at this point, and the register holds it stable as the command's data.
+   (0 flush, 1 MBIST start, 2 snapshot, 3 way disable). A ``WAY_DISABLE`` write holds its new
+   value stable beside the code as the command's data.
 #. The core sees the request through a two-flop synchronizer. It takes the request only if it has
    seen the request low since its own reset ended. It carries out the command and raises the
    acknowledge once the command is done.
@@ -207,14 +211,13 @@ A command is done at these points.
 
 A core reset ends the handshake from the core's side. The register file then completes a ``CMD``
 write in progress with an error, and answers every ``CMD`` and ``WAY_DISABLE`` write with an error
-until ``STATUS.core_reset`` is 0 again. A ``WAY_DISABLE`` write in progress completes without an
-error instead, because the way mask loads the register during the core's reset. After the core's reset, a request that was raised before it is not
+until ``STATUS.core_reset`` is 0 again. After the core's reset, a request that was raised before it is not
 taken until the register file has lowered it once.
 
 A register file reset lowers the request and abandons the write. The core still carries out a
 command it has already taken, but it does not acknowledge a command whose request fell before the
 command was done. The next request is therefore taken as a new command. A running MBIST goes on,
-``CTRL.enable`` returns to 1, and ``WAY_DISABLE`` and the way mask return to 0.
+and ``CTRL.enable`` returns to 1. The way mask, and so ``WAY_DISABLE``, keeps its value.
 
 Snapshot
 --------

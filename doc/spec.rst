@@ -185,16 +185,16 @@ A fill carries one line with the address and mode it was decoded at. It reads th
 and then writes the four macros of one way and sets that way's valid and NRU bits. The way is
 chosen in this order:
 
-#. A valid way with good parity whose tag, start offset and mode equal the fill's.
+#. A valid way in service with good parity whose tag, start offset and mode equal the fill's.
 #. Else the lowest-numbered invalid way in service.
 #. Else the lowest-numbered way in service whose NRU bit is clear.
 #. Else the lowest-numbered way in service.
 
-Rewriting a matching line in place keeps every way match one-hot. A way out of service is never
-valid, so it is never the matching way. The fourth choice is reached only in a set whose NRU bits
-were stored before a change of ``WAY_DISABLE``, and its write then clears the other bits of the set.
-With all 12 ways out of service no way is chosen, and the fill is accepted and counted but not
-written. The written tag word holds the fill's tag, mode and start offset, the crossing bit from
+Rewriting a matching line in place keeps every way match one-hot. The fourth choice is reached when
+every way in service is marked, which can follow a change of ``WAY_DISABLE``, a hit and a fill at
+one edge, or a single way in service, and its write then clears the other bits of the set. With all
+12 ways out of service no way is chosen. The fill is then accepted and counted, takes both of its
+slots and writes nothing, and whatever waits for it starts as if it had written. The written tag word holds the fill's tag, mode and start offset, the crossing bit from
 the lengths, the parity bit and zero spare bits. A way with bad parity is never the matching way,
 and the fill's tag read neither clears nor counts it.
 
@@ -274,9 +274,9 @@ service under the rules above. Invalidates, sweeps, flush, parity checks and MBI
 and MBIST tests all 48 macros whatever the register holds. The lookup path gains no logic, since
 the disable acts only through the valid bits and the fill's way choice.
 
-The core keeps its own copy of the register, the way mask, in ``clk`` flops. A write of
-``WAY_DISABLE`` reaches the core through the command handshake of the register file
-(:ref:`registers-handshake`), with the 12-bit value held stable beside the request. Let D be the
+The register is held in the core as the way mask, 12 ``clk`` flops. A write of ``WAY_DISABLE``
+reaches the core through the command handshake of the register file (:ref:`registers-handshake`),
+with the 12-bit value held stable beside the request, and a read returns the mask. Let D be the
 ``clk`` edge at which the core loads the mask. It raises the acknowledge at the same edge.
 
 .. list-table:: Effect of a new mask
@@ -288,15 +288,17 @@ The core keeps its own copy of the register, the way mask, in ``clk`` flops. A w
    * - D
      - the mask holds the new value, and the fill's way choice uses it from the next edge on
    * - D+1
-     - the valid bits of every way out of service are cleared in all 64 sets, and fill writes no
-       longer set them
+     - the valid bits of every way out of service are cleared in all 64 sets, whose clock gates
+       the load opens, and fill writes no longer set them. The NRU bits of a set whose ways in
+       service are all marked are cleared too.
    * - D+2 and later
      - no lookup hits a way out of service
 
 A lookup whose L3 result is registered at D or D+1 may still hit a way that leaves service, and
 it is delivered as a hit with the line that the way held. A fill whose way choice was registered
 before D+1 and whose write comes at D or later writes the macros of that way, but its line is
-invalid from D+1 on. The register file lowers the request only after its two-flop synchronizer
+invalid from D+1 on. A fill whose choice is registered at D+1 or later never chooses a way out of
+service, also when that way still held the fill's line. The register file lowers the request only after its two-flop synchronizer
 has seen the acknowledge, and completes the write only after it has seen the acknowledge fall
 again, at least four ``pclk`` periods (44 ``clk`` cycles) after D. The bound from the write's
 completion is therefore zero ``clk`` cycles: no lookup accepted at a ``clk`` edge after the
@@ -308,12 +310,12 @@ stale line in its macros never hits again, and the way is the lowest invalid one
 which no lower way is invalid. A write of the value that the register already holds runs the same
 handshake and changes nothing in the core.
 
-The mask is cleared by the register-file reset, through a third two-flop reset synchronizer that
-samples ``presetn`` on ``clk``. The core reset does not clear it. While the core is in reset the
-mask loads ``WAY_DISABLE`` at every edge instead. The register changes only at the start of a write
-that the register file accepts while it sees the core out of reset, and that write starts at least
-18 ns before the end of any core reset that it overlaps, so the mask equals the register when the
-core leaves reset (:ref:`spec-resets`).
+A reset of either domain alone keeps the mask, so that it never returns a faulty way to service
+behind software's back. The mask is cleared only while both domains are in reset at once, as at
+power-up. A third two-flop reset synchronizer samples ``presetn`` on ``clk`` for this, and the mask
+is cleared at every ``clk`` edge at which both synchronized resets are asserted, which takes the two
+resets low together for at least 4 ns (three ``clk`` cycles). ``clk`` must run meanwhile
+(:ref:`spec-resets`).
 
 Parity
 ------
@@ -721,8 +723,11 @@ at the four-phase handshake of commands and snapshots.
    * - ``WAY_DISABLE`` into the way mask
      - ``pclk``
      - ``clk``
-     - held stable while the request is high and while the core is in reset, loaded on the
-       synchronized request or during the core reset
+     - held stable while the request is high, loaded two edges after the synchronized request
+   * - way mask, read as ``WAY_DISABLE``
+     - ``clk``
+     - ``pclk``
+     - changes only while a ``WAY_DISABLE`` write holds the bus or both domains are in reset
    * - ``presetn`` into the way mask's reset
      - ``pclk``
      - ``clk``
@@ -749,7 +754,7 @@ Every ready output and ``dlv_valid`` leaves from flops on ``clk``, and ``apb_pre
      - the register's load
    * - valid and not-recently-used bits
      - 64
-     - one per set, a reset, flush, fill or L3 result in that set
+     - one per set, a reset, flush, fill or L3 result in that set, or a way mask load
    * - event counters
      - 6
      - one per counter, its event
@@ -767,8 +772,9 @@ The gates use the kit's integrated clock gate behind a wrapper, with ``scan_en``
 enable. The way-register, queue and macro gates stand at the same depth of the tree, on the leaves
 of the trunk. Both ends of the L2 path (macro read launch, way register) and of the L3 path (way
 register, queue entry) then see the same gate delay, and an idle cache stops the clock to every way
-register and every macro. Outside these gates 157 core flops stay clocked (pipeline control, the
-first valid sample, the reset and command synchronizers, the scheduler and the sweep counter).
+register and every macro. Outside these gates 172 core flops stay clocked (pipeline control, the
+first valid sample, the reset and command synchronizers, the scheduler, the sweep counter and, from
+release 1.2, the way mask).
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -891,7 +897,8 @@ ready output, ``dlv_valid`` and ``apb_pready``. These outputs are the AND of two
 change only after a clock edge. A reset therefore never moves them inside a neighbour's setup
 window, as an asynchronous assertion would (:ref:`doc-design-review`, R15). A request accepted up to
 the edge at which the synchronized reset asserts is discarded by it. Both clocks must run while
-their reset is low.
+their reset is low, and ``clk`` also while ``presetn`` is low, since the way mask is cleared only
+where ``clk`` samples both resets low (:ref:`spec-way-disable`).
 
 .. list-table::
    :header-rows: 1
@@ -905,15 +912,13 @@ their reset is low.
      - 40 ns (45 ``clk`` cycles, four ``pclk`` periods)
      - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
        state, counters and snapshot registers. The arrays keep their content, but every line is
-       invalid. The way mask is not cleared, and follows ``WAY_DISABLE`` during the reset.
+       invalid. The way mask keeps its value.
      - ``STATUS.core_reset`` at 1. A ``CMD`` or ``WAY_DISABLE`` write ends with ``pslverr`` and
-       has no effect. A ``CMD`` write in progress when the reset is seen ends with ``pslverr``,
-       and a ``WAY_DISABLE`` write in progress then ends without error.
+       has no effect, and one in progress when the reset is seen ends with ``pslverr``.
    * - ``presetn``
      - four ``pclk`` cycles (40 ns)
-     - ``CTRL`` and ``WAY_DISABLE`` to their reset values, the pending command handshake, and the
-       way mask two ``clk`` edges after the reset is sampled
-     - the enable returns to 1 and every way returns to service. A command the core has taken runs
+     - ``CTRL`` to its reset value, the pending command handshake
+     - the enable returns to 1. The way mask keeps its value. A command the core has taken runs
        to its end without an acknowledge, and a running MBIST goes on.
 
 The register file learns of a core reset through its two-flop synchronizer on ``pclk``. Low for four
