@@ -13,7 +13,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route eco finish views pictures clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route route-eco finish views pictures clean FORCE
 all: finish views
 
 # A stage reruns when the content of its inputs changes, not their dates: each stamp holds the hashes of the
@@ -43,7 +43,7 @@ scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
-eco: $(BUILD)/6_eco.odb
+route-eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final/uopc.gds
 VIEWS := $(addprefix $(BUILD)/views/uopc,.v .lef .pins _func.sdc _mbist.sdc _shift.sdc _ss.spef _ff.spef _ss.lib _ff.lib)
 views: $(VIEWS)
@@ -109,6 +109,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/docs.mk
+include eco/eco.mk
 
 # the continuous-integration run that the README names
 .PHONY: ci

@@ -95,11 +95,11 @@ answer every address outside the map.
    4 x way + kind, so it belongs to way m / 4, rounded down (:ref:`doc-mbist-map`).
 #. Read ``WAY_DISABLE``, set the bit of each failing way, and write the value back, so that ways
    already out of service stay out.
-#. Write 1 to ``CTRL``. Lines that fills wrote into the faulty way meanwhile were cleared when
-   the way left service.
+#. Write 1 to ``CTRL``. The write to ``WAY_DISABLE`` flushed the cache, so lines that fills wrote
+   into the faulty way meanwhile are gone.
 
-The write completes once the core has loaded the way mask. From then on no lookup hits that way and
-no fill writes it. A write while ``STATUS.core_reset`` is 1 ends with ``pslverr`` and has no effect,
+The write completes once the core has loaded the way mask and flushed the cache. From then on no
+lookup hits that way and no fill writes it. A write while ``STATUS.core_reset`` is 1 ends with ``pslverr`` and has no effect,
 and is repeated once the core is out of reset.
 
 MBIST tests all 48 macros whatever ``WAY_DISABLE`` holds, so it can be run again with the way out of
@@ -124,8 +124,8 @@ Power
 
 With no lookups, the clock gates of the way registers, the result queue, the line state, the
 counters and the MBIST unit stop the tree below them, and the 60 macro clock gates stop every macro
-clock pin, so an idle cache clocks only 157 core flops, the gates and the trunk of the tree that
-reaches them. A macro is clocked only at an edge at which it takes an access. The idle
+clock pin, so an idle cache clocks only 171 core flops (157 before release 1.2), the gates and the
+trunk of the tree that reaches them. A macro is clocked only at an edge at which it takes an access. The idle
 standard-cell power target, at most 15% of the full-load value, rests on these gates, and the macros'
 own clock power falls with them.
 

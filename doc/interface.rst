@@ -375,28 +375,27 @@ acceptance E0 of the lookup that starts a sweep.
    * - commands and resets
      - See :ref:`registers-handshake`.
    * - lookup and way disable
-     - Let D be the edge at which the core loads the way mask (:ref:`spec-way-disable`). A lookup
-       accepted at D-1 or later never hits a way out of service. One accepted at D-2 or earlier may
-       still hit a way that leaves service, and delivers the line that the way held, also when it
-       is delivered after the write completes. Every lookup accepted after the write completes
-       misses in every way out of service.
+     - A ``WAY_DISABLE`` write loads the way mask at edge D and then flushes the cache
+       (:ref:`spec-way-disable`). A lookup accepted at D or earlier may still hit a way that leaves
+       service, and delivers the line that the way held, also when it is delivered after the write
+       completes. No lookup is accepted after D until the flush ends, and every later lookup misses
+       until a fill writes its line again.
    * - fill and way disable
-     - A fill accepted at D-2 or later, or waiting at D-2, never chooses a way out of service, even
-       one that held the same line. A fill accepted earlier that chose a way now out of service
-       writes that way's macros, but its line is invalid from D+1 on. Either is counted in
-       ``FILLS``. With all 12 ways out of service a fill is accepted, counted and not written.
+     - A fill accepted at D or earlier takes effect before the flush, which removes its line. Every
+       fill accepted after the flush avoids the ways out of service. With all 12 ways out of
+       service a fill is accepted and counted in ``FILLS``, takes both its slots and writes
+       nothing.
    * - invalidate or sweep and way disable
-     - They work as before. Lines in a way out of service are already invalid, and a clear by the
-       mask and a clear by an invalidate or sweep at one edge both take effect.
+     - One accepted at D or earlier, or a sweep in progress, ends before the flush clears the lines.
    * - NRU bits and way disable
      - Ways out of service count as marked. When every way in service of a set is marked, the
-       fill chooses the lowest way in service and its write clears the other bits of the set
+       fill chooses the lowest way in service, and its write clears the other bits of the set
        (:ref:`spec-fill`).
    * - MBIST and way disable
-     - A mask loaded while MBIST runs takes effect at once. MBIST still tests all 48 macros and
-       clears every valid bit at its end.
+     - The flush of a ``WAY_DISABLE`` write meets MBIST as a flush does. MBIST still tests all 48
+       macros and clears every valid bit at its end.
    * - way disable and the same value
-     - A write of the value already held runs the handshake, completes, and changes nothing.
+     - A write of the value already held flushes the cache and changes nothing else.
    * - way disable and resets
      - A reset of either domain alone keeps the mask. Only both resets together clear it
        (:ref:`interface-reset`).

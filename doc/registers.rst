@@ -207,7 +207,8 @@ A command is done at these points.
    * - ``snapshot``
      - the snapshot registers hold the new copy
    * - way disable
-     - the way mask holds the new value (edge D of :ref:`spec-way-disable`)
+     - the way mask holds the new value and the flush that follows has cleared every valid bit
+       (:ref:`spec-way-disable`)
 
 A core reset ends the handshake from the core's side. The register file then completes a ``CMD``
 write in progress with an error, and answers every ``CMD`` and ``WAY_DISABLE`` write with an error

@@ -170,11 +170,11 @@ field except the thread and the error bit. The error bit is set when a way of th
 bit was set at both samples fails parity. Such a way never hits, and its valid bit is cleared with
 the lookup's result.
 
-On a hit the way's NRU bit is set. Setting a bit that would leave every way in service marked
-clears the other bits of the set instead. Ways out of service (:ref:`spec-way-disable`) count as
-marked in this rule, so with all 12 ways in service a set never holds 12 marks. When a hit and a
-fill write set bits in the same set at the same edge, both bits are set, and if every way in
-service would then be marked, only the bits set at that edge remain.
+On a hit the way's NRU bit is set, and every L3 result in a set also sets the bits of the ways out
+of service (:ref:`spec-way-disable`). Setting bits that would leave all 12 bits of a set at one
+clears the other bits instead. When a hit and a fill write set bits in the same set at the same
+edge, both bits are set, and if all 12 would then be at one, only the bits set at that edge
+remain.
 
 .. _spec-fill:
 
@@ -185,14 +185,15 @@ A fill carries one line with the address and mode it was decoded at. It reads th
 and then writes the four macros of one way and sets that way's valid and NRU bits. The way is
 chosen in this order:
 
-#. A valid way in service with good parity whose tag, start offset and mode equal the fill's.
+#. A valid way with good parity whose tag, start offset and mode equal the fill's.
 #. Else the lowest-numbered invalid way in service.
 #. Else the lowest-numbered way in service whose NRU bit is clear.
 #. Else the lowest-numbered way in service.
 
-Rewriting a matching line in place keeps every way match one-hot. The fourth choice is reached when
-every way in service is marked, which can follow a change of ``WAY_DISABLE``, a hit and a fill at
-one edge, or a single way in service, and its write then clears the other bits of the set. With all
+Rewriting a matching line in place keeps every way match one-hot. A way out of service holds no
+valid line after the flush of its ``WAY_DISABLE`` write, so it is never the matching way then. The
+fourth choice is reached when every way in service is marked, which can follow a hit and a fill at
+one edge or a single way in service, and its write then clears the other bits of the set. With all
 12 ways out of service no way is chosen. The fill is then accepted and counted, takes both of its
 slots and writes nothing, and whatever waits for it starts as if it had written. The written tag word holds the fill's tag, mode and start offset, the crossing bit from
 the lengths, the parity bit and zero spare bits. A way with bad parity is never the matching way,
@@ -268,47 +269,47 @@ Way disable
 
 From release 1.2 the register ``WAY_DISABLE`` takes ways out of service, so that the cache can go
 on working around a macro that MBIST has found faulty (:ref:`integration-way-disable`). A set bit w
-takes way w out of service. The way then never hits, because its 64 valid bits are cleared when it
-leaves service and are never set while it is out, and no fill chooses it. Fills use the ways in
-service under the rules above. Invalidates, sweeps, flush, parity checks and MBIST work as before,
-and MBIST tests all 48 macros whatever the register holds. The lookup path gains no logic, since
-the disable acts only through the valid bits and the fill's way choice.
+takes way w out of service. The way then never hits, because it holds no valid line, and no fill
+chooses it. Fills use the ways in service under the rules above. Invalidates, sweeps, flush, parity
+checks and MBIST work as before, and MBIST tests all 48 macros whatever the register holds. The
+lookup path gains no logic, since the disable acts only through the valid bits and the fill's way
+choice.
 
-The register is held in the core as the way mask, 12 ``clk`` flops. A write of ``WAY_DISABLE``
-reaches the core through the command handshake of the register file (:ref:`registers-handshake`),
-with the 12-bit value held stable beside the request, and a read returns the mask. Let D be the
-``clk`` edge at which the core loads the mask. It raises the acknowledge at the same edge.
+The register is held in the core as the way mask, 12 ``clk`` flops, and a read returns the mask. A
+write of ``WAY_DISABLE`` reaches the core through the command handshake of the register file
+(:ref:`registers-handshake`), with the 12-bit value held stable beside the request. The core loads
+the mask and then flushes the cache exactly as the flush command does (:ref:`spec-flush`). Let D be
+the ``clk`` edge at which the mask loads.
 
-.. list-table:: Effect of a new mask
+.. list-table:: Effect of a way disable write
    :header-rows: 1
    :widths: 30 70
 
    * - Edge
      - Effect
    * - D
-     - the mask holds the new value, and the fill's way choice uses it from the next edge on
-   * - D+1
-     - the valid bits of every way out of service are cleared in all 64 sets, whose clock gates
-       the load opens, and fill writes no longer set them. The NRU bits of a set whose ways in
-       service are all marked are cleared too.
-   * - D+2 and later
-     - no lookup hits a way out of service
+     - the mask holds the new value, and every ready output is low from this edge until the flush
+       ends. A request can still be accepted at D.
+   * - D+1 and later
+     - every fill's way choice uses the new mask
+   * - F, once every issued lookup has its result and any fill, invalidate or sweep in progress has
+       finished
+     - all 768 valid bits and all 768 NRU bits are cleared
+   * - F+1
+     - the acknowledge rises, and the ports reopen as after a flush
 
-A lookup whose L3 result is registered at D or D+1 may still hit a way that leaves service, and
-it is delivered as a hit with the line that the way held. A fill whose way choice was registered
-before D+1 and whose write comes at D or later writes the macros of that way, but its line is
-invalid from D+1 on. A fill whose choice is registered at D+1 or later never chooses a way out of
-service, also when that way still held the fill's line. The register file lowers the request only after its two-flop synchronizer
-has seen the acknowledge, and completes the write only after it has seen the acknowledge fall
-again, at least four ``pclk`` periods (44 ``clk`` cycles) after D. The bound from the write's
-completion is therefore zero ``clk`` cycles: no lookup accepted at a ``clk`` edge after the
-completion hits a way that the write took out of service, and no fill accepted then is written to
-it.
+A lookup accepted at D or earlier may still hit a way that leaves service, and is delivered as a
+hit with the line that the way held. A fill accepted at D or earlier whose choice was registered
+before D+1 may write a way that leaves service, and the flush then removes its line. After F no way
+out of service holds a valid line, and because every later fill avoids it, none is set while it is
+out. The write completes at least four ``pclk`` periods after the acknowledge rises, so the bound
+from the write's completion is zero ``clk`` cycles: no lookup accepted after the completion hits a
+way that the write took out of service, and no fill accepted then is written to it.
 
-A way put back in service starts empty, because its valid bits stayed clear while it was out. A
-stale line in its macros never hits again, and the way is the lowest invalid one of every set in
-which no lower way is invalid. A write of the value that the register already holds runs the same
-handshake and changes nothing in the core.
+A way put back in service starts empty, like every other way after the flush, and a stale line in
+its macros never hits again. A write of the value that the register already holds flushes the cache
+and changes nothing else. Ways out of service count as marked in the NRU rule and in the fill's
+third choice, so the bits of a set are cleared once every way in service is marked.
 
 A reset of either domain alone keeps the mask, so that it never returns a faulty way to service
 behind software's back. The mask is cleared only while both domains are in reset at once, as at
@@ -723,7 +724,7 @@ at the four-phase handshake of commands and snapshots.
    * - ``WAY_DISABLE`` into the way mask
      - ``pclk``
      - ``clk``
-     - held stable while the request is high, loaded two edges after the synchronized request
+     - held stable while the request is high, loaded after the synchronized request
    * - way mask, read as ``WAY_DISABLE``
      - ``clk``
      - ``pclk``
@@ -754,7 +755,7 @@ Every ready output and ``dlv_valid`` leaves from flops on ``clk``, and ``apb_pre
      - the register's load
    * - valid and not-recently-used bits
      - 64
-     - one per set, a reset, flush, fill or L3 result in that set, or a way mask load
+     - one per set, a reset, flush, fill or L3 result in that set
    * - event counters
      - 6
      - one per counter, its event
@@ -772,7 +773,7 @@ The gates use the kit's integrated clock gate behind a wrapper, with ``scan_en``
 enable. The way-register, queue and macro gates stand at the same depth of the tree, on the leaves
 of the trunk. Both ends of the L2 path (macro read launch, way register) and of the L3 path (way
 register, queue entry) then see the same gate delay, and an idle cache stops the clock to every way
-register and every macro. Outside these gates 172 core flops stay clocked (pipeline control, the
+register and every macro. Outside these gates 171 core flops stay clocked (pipeline control, the
 first valid sample, the reset and command synchronizers, the scheduler, the sweep counter and, from
 release 1.2, the way mask).
 

@@ -1,0 +1,173 @@
+"""Give the patched netlist the scan structure of the base's final netlist.
+
+usage: eco_netlist.py BASE_FINAL.v PATCHED_SYNTH.v OUT.v
+
+Every register that the base holds becomes the base's scan flop again, with its scan input taken from the
+same chain neighbour, the lockup latches are copied, and each scan output is driven by the end of its chain.
+Gates and nets of the patched netlist get the prefix eco_, so that none pairs with a base cell by name and
+every gate that the ECO adds can be told from the base's.
+"""
+
+import re
+import sys
+
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+[ \t]|[^\s(]+)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
+KEYWORDS = {"module", "input", "output", "wire", "assign", "inout"}
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def instances(text):
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        if master in KEYWORDS:
+            continue
+        yield match, master, name.strip().lstrip("\\"), dict(PIN.findall(body))
+
+
+def is_register(master):
+    return master.startswith(("DFF", "SDF", "DLL", "DHL", "ICG"))
+
+
+def is_macro(master):
+    return master.startswith(("fakeram", "fakeregfile"))
+
+
+def base_chains(text):
+    driver = {}
+    cells = {}
+    for _, master, name, pins in instances(text):
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driver[net] = (name, pin)
+
+    # scan input of every scan flop and latch, traced back through buffers and inverters to a flop, a latch
+    # or a port, with the number of inversions on the way
+    def source(net):
+        inverted = False
+        while net in driver:
+            name, pin = driver[net]
+            master, pins = cells[name]
+            if master.startswith(("BUF", "HB", "INV")):
+                inverted ^= master.startswith("INV")
+                net = pins["A"]
+                continue
+            return ("cell", name, inverted)
+        return ("port", net, inverted)
+
+    scan = {}
+    for name, (master, pins) in cells.items():
+        if master.startswith("SDF"):
+            scan[name] = (master, source(pins["SI"]))
+        elif master.startswith("DLL"):
+            scan[name] = (master, source(pins["D"]), pins["CLK"], pins["Q"])
+    ends = {}
+    for net in list(driver) + [p for p in re.findall(r"scan_out\[\d+\]", text)]:
+        if net.startswith("scan_out["):
+            ends[net] = source(net)
+    return cells, scan, ends
+
+
+def escape(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+
+
+def main(base_path, patched_path, out_path):
+    base = open(base_path).read()
+    patched = open(patched_path).read()
+    base_cells, scan, ends = base_chains(base)
+
+    ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+);", patched, re.M))
+
+    def net_name(net):
+        net = net.strip()
+        if net.startswith("{"):
+            return "{ " + ", ".join(net_name(part) for part in net.strip("{} ").split(",")) + " }"
+        if not net or re.match(r"\d+'", net):
+            return net
+        root = net.split("[")[0].lstrip("\\").strip()
+        if root in ports:
+            return net
+        plain = net.lstrip("\\").rstrip()
+        return escape("eco_" + plain)
+
+    # register outputs of the patched netlist, by register name
+    output_net = {}
+    for _, master, name, pins in instances(patched):
+        if is_register(master):
+            output_net[name] = pins.get("QN", pins.get("Q"))
+
+    inverters = []
+
+    def chain_net(origin):
+        kind, name, inverted = origin
+        if kind == "port":
+            net = name
+        elif base_cells[name][0].startswith("DLL"):
+            net = name + "_q"
+        else:
+            net = net_name(output_net[name])
+        if not inverted:
+            return net
+        index = len(inverters)
+        inverters.append(f"  INVx1_ASAP7_75t_R eco_scan_inverter_{index}(\n    .A({net}),\n"
+                         f"    .Y(eco_scan_inverted_{index})\n  );\n")
+        return f"eco_scan_inverted_{index}"
+
+    pieces = []
+    last = 0
+    swapped = kept = 0
+    for match, master, name, pins in instances(patched):
+        pieces.append(patched[last:match.start()])
+        last = match.end()
+        connections = {pin: net_name(net) for pin, net in pins.items()}
+        if is_register(master) or is_macro(master):
+            cell_name = escape(name)
+            if name in scan and master.startswith("DFF"):
+                master = scan[name][0]
+                connections["SE"] = "scan_en"
+                connections["SI"] = chain_net(scan[name][1])
+                swapped += 1
+            else:
+                kept += 1
+        else:
+            cell_name = escape("eco_" + name)
+        if "scan_out[" in pins.get("Y", ""):
+            connections["A"] = chain_net(ends[pins["Y"]])
+        body = ",\n".join(f"    .{pin}({net})" for pin, net in connections.items())
+        pieces.append(f"  {master} {cell_name}(\n{body}\n  );\n")
+    tail = patched[last:]
+
+    # lockup latches of the base, clocked from the port of their clock
+    lockups = []
+    wires = []
+    for name, entry in scan.items():
+        if not entry[0].startswith("DLL"):
+            continue
+        master, origin, clock, _ = entry
+        clock_port = "pclk" if clock.endswith("pclk") else "clk"
+        lockups.append(f"  {master} {escape(name)}(\n    .CLK({clock_port}),\n    .D({chain_net(origin)}),\n"
+                       f"    .Q({name}_q)\n  );\n")
+        wires.append(f"  wire {name}_q;\n")
+    wires += [f"  wire eco_scan_inverted_{index};\n" for index in range(len(inverters))]
+    tail = tail.replace("endmodule", "".join(lockups + inverters) + "endmodule", 1)
+    head = "".join(pieces)
+
+    # rename the declared wires too
+    def wire_line(match):
+        width, names = match.group(1) or "", match.group(2)
+        renamed = ", ".join(net_name(n) for n in names.split(","))
+        return f"  wire {width}{renamed};"
+
+    head = re.sub(r"^  wire (\[\d+:\d+\] )?(.*?);", wire_line, head, flags=re.M)
+    head = head.replace("\nendmodule", "\nendmodule")
+    first_cell = head.find(");\n", head.find("module")) + 3
+    head = head[:first_cell] + "".join(wires) + head[first_cell:]
+    open(out_path, "w").write(head + tail)
+    print(f"scan flops {swapped}, registers left as synthesized {kept}, lockups {len(lockups)}, "
+          f"inverted links {len(inverters)}")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:])
