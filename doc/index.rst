@@ -13,4 +13,5 @@ in 48 SRAM macros, built as one flat ASAP7 block at 901 ps with memory BIST and 
    mbist_map
    integration
    floorplan
+   releases
    design_review

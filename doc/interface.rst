@@ -388,8 +388,8 @@ acceptance E0 of the lookup that starts a sweep.
    * - invalidate or sweep and way disable
      - One accepted at D or earlier, or a sweep in progress, ends before the flush clears the lines.
    * - NRU bits and way disable
-     - Ways out of service count as marked. When every way in service of a set is marked, the
-       fill chooses the lowest way in service, and its write clears the other bits of the set
+     - Ways out of service count as marked in the fill's choice. When every way in service of a set
+       is marked, the fill takes the ways in service in turn from the cache's turn pointer
        (:ref:`spec-fill`).
    * - MBIST and way disable
      - The flush of a ``WAY_DISABLE`` write meets MBIST as a flush does. MBIST still tests all 48

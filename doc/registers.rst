@@ -207,8 +207,8 @@ A command is done at these points.
    * - ``snapshot``
      - the snapshot registers hold the new copy
    * - way disable
-     - the way mask holds the new value and the flush that follows has cleared every valid bit
-       (:ref:`spec-way-disable`)
+     - the way mask holds the new value, the snapshot registers hold a new copy, and the flush that
+       follows has cleared every valid bit (:ref:`spec-way-disable`)
 
 A core reset ends the handshake from the core's side. The register file then completes a ``CMD``
 write in progress with an error, and answers every ``CMD`` and ``WAY_DISABLE`` write with an error
@@ -224,7 +224,8 @@ Snapshot
 --------
 
 The snapshot registers are flops in the ``clk`` domain. The snapshot command copies the counters and
-the MBIST state into them at one ``clk`` edge, and they then hold still until the next snapshot. The
+the MBIST state into them at one ``clk`` edge, and they then hold still until the next snapshot. From
+release 1.2 a ``WAY_DISABLE`` write takes a snapshot too. The
 register file reads them across the domains without synchronizers. This is safe because APB
 accesses do not overlap, and a ``CMD`` write of ``snapshot`` completes only after the copy is taken,
 so no read happens while the copy changes. After a core reset they read 0 until the next snapshot.

@@ -170,11 +170,9 @@ field except the thread and the error bit. The error bit is set when a way of th
 bit was set at both samples fails parity. Such a way never hits, and its valid bit is cleared with
 the lookup's result.
 
-On a hit the way's NRU bit is set, and every L3 result in a set also sets the bits of the ways out
-of service (:ref:`spec-way-disable`). Setting bits that would leave all 12 bits of a set at one
-clears the other bits instead. When a hit and a fill write set bits in the same set at the same
-edge, both bits are set, and if all 12 would then be at one, only the bits set at that edge
-remain.
+On a hit the way's NRU bit is set. Setting a bit that would leave all 12 bits of a set at one
+clears the other 11 instead. When a hit and a fill write set bits in the same set at the same edge,
+both bits are set, and if all 12 would then be at one, only the bits set at that edge remain.
 
 .. _spec-fill:
 
@@ -188,12 +186,16 @@ chosen in this order:
 #. A valid way with good parity whose tag, start offset and mode equal the fill's.
 #. Else the lowest-numbered invalid way in service.
 #. Else the lowest-numbered way in service whose NRU bit is clear.
-#. Else the lowest-numbered way in service.
+#. Else the ways in service in turn: the first way in service at or above the turn pointer, else the
+   lowest-numbered way in service. The pointer, one for the whole cache and reset to way 0, then
+   moves to the way above the one chosen.
 
 Rewriting a matching line in place keeps every way match one-hot. A way out of service holds no
-valid line after the flush of its ``WAY_DISABLE`` write, so it is never the matching way then. The
-fourth choice is reached when every way in service is marked, which can follow a hit and a fill at
-one edge or a single way in service, and its write then clears the other bits of the set. With all
+valid line after the flush of its ``WAY_DISABLE`` write, so it is never the matching way then. With
+every way in service, the NRU rule never leaves all 12 bits at one and the third choice always
+exists. A way out of service counts as marked in the third choice, and its own bit stays clear, so
+the bits of its sets are never cleared again. Once every way in service of a set is marked, the
+set's fills take the ways in service in turn. With all
 12 ways out of service no way is chosen. The fill is then accepted and counted, takes both of its
 slots and writes nothing, and whatever waits for it starts as if it had written. The written tag word holds the fill's tag, mode and start offset, the crossing bit from
 the lengths, the parity bit and zero spare bits. A way with bad parity is never the matching way,
@@ -308,8 +310,9 @@ way that the write took out of service, and no fill accepted then is written to 
 
 A way put back in service starts empty, like every other way after the flush, and a stale line in
 its macros never hits again. A write of the value that the register already holds flushes the cache
-and changes nothing else. Ways out of service count as marked in the NRU rule and in the fill's
-third choice, so the bits of a set are cleared once every way in service is marked.
+and changes nothing else. The write also takes a snapshot, as the snapshot command does. A way out of
+service counts as marked in the fill's way choice, and a set whose ways in service are all marked
+fills them in turn (:ref:`spec-fill`).
 
 A reset of either domain alone keeps the mask, so that it never returns a faulty way to service
 behind software's back. The mask is cleared only while both domains are in reset at once, as at
