@@ -388,8 +388,8 @@ acceptance E0 of the lookup that starts a sweep.
    * - invalidate or sweep and way disable
      - One accepted at D or earlier, or a sweep in progress, ends before the flush clears the lines.
    * - NRU bits and way disable
-     - Ways out of service count as marked in the fill's choice. When every way in service of a set
-       is marked, the fill takes the ways in service in turn from the cache's turn pointer
+     - While a way is out of service, a fill with no invalid way in service takes the ways in
+       service in turn from the cache's turn pointer, and the NRU bits are not used
        (:ref:`spec-fill`).
    * - MBIST and way disable
      - The flush of a ``WAY_DISABLE`` write meets MBIST as a flush does. MBIST still tests all 48

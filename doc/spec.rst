@@ -184,18 +184,20 @@ and then writes the four macros of one way and sets that way's valid and NRU bit
 chosen in this order:
 
 #. A valid way with good parity whose tag, start offset and mode equal the fill's.
-#. Else the lowest-numbered invalid way in service.
-#. Else the lowest-numbered way in service whose NRU bit is clear.
-#. Else the ways in service in turn: the first way in service at or above the turn pointer, else the
-   lowest-numbered way in service. The pointer, one for the whole cache and reset to way 0, then
-   moves to the way above the one chosen.
+#. Else the lowest-numbered invalid way.
+#. Else the lowest-numbered way whose NRU bit is clear.
 
-Rewriting a matching line in place keeps every way match one-hot. A way out of service holds no
-valid line after the flush of its ``WAY_DISABLE`` write, so it is never the matching way then. With
-every way in service, the NRU rule never leaves all 12 bits at one and the third choice always
-exists. A way out of service counts as marked in the third choice, and its own bit stays clear, so
-the bits of its sets are never cleared again. Once every way in service of a set is marked, the
-set's fills take the ways in service in turn. With all
+When a way is out of service (:ref:`spec-way-disable`) and these rules give it, the fill takes the
+lowest-numbered invalid way in service instead, and with none, the ways in service in turn. The
+turn goes to the first way in service at or above the turn pointer, else to the lowest-numbered way
+in service, and the pointer then moves to the way above it. There is one pointer for the cache, and
+the core reset sets it to way 0.
+
+Rewriting a matching line in place keeps every way match one-hot. Because the NRU rule never leaves
+all 12 bits at one, the third choice always exists. A way out of service holds no valid line after
+the flush of its ``WAY_DISABLE`` write, so it is never the matching way then, and the third choice
+is not reached while it is out, since a way that is always invalid leaves the second rule a way. A
+set whose ways in service are all valid is therefore filled in turn. With all
 12 ways out of service no way is chosen. The fill is then accepted and counted, takes both of its
 slots and writes nothing, and whatever waits for it starts as if it had written. The written tag word holds the fill's tag, mode and start offset, the crossing bit from
 the lengths, the parity bit and zero spare bits. A way with bad parity is never the matching way,
@@ -310,9 +312,9 @@ way that the write took out of service, and no fill accepted then is written to 
 
 A way put back in service starts empty, like every other way after the flush, and a stale line in
 its macros never hits again. A write of the value that the register already holds flushes the cache
-and changes nothing else. The write also takes a snapshot, as the snapshot command does. A way out of
-service counts as marked in the fill's way choice, and a set whose ways in service are all marked
-fills them in turn (:ref:`spec-fill`).
+and changes nothing else. The write also takes a snapshot, as the snapshot command does. While a way
+is out of service, a set whose ways in service are all valid is filled in turn, and the NRU bits are
+kept but not used (:ref:`spec-fill`).
 
 A reset of either domain alone keeps the mask, so that it never returns a faulty way to service
 behind software's back. The mask is cleared only while both domains are in reset at once, as at
