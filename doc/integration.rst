@@ -24,11 +24,13 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the register file. Both are active low and
 asynchronous at the pins, and either can be asserted alone. Each is synchronized inside the block
 on assertion and on release, so its clock must run while it is low. Each must stay low for its
-minimum length, 40 ns for both. The derivation and what each domain sees of the other's reset are
-given in :ref:`spec-resets`, and the port behaviour in :ref:`interface-reset`.
+minimum length, 40 ns for both. ``clk`` must also run while ``presetn`` is low, and the two resets
+must overlap by at least 4 ns at power-up, because the way mask is cleared only where ``clk`` samples
+both low. The derivation and what each domain sees of the other's reset are given in
+:ref:`spec-resets`, and the port behaviour in :ref:`interface-reset`.
 
-After scan shift, both resets are applied before functional use, because shifting leaves every
-flop with test data. The arrays are not touched by shifting, but every line is invalid after the
+After scan shift, both resets are applied together before functional use, because shifting leaves
+every flop with test data, the way mask included. The arrays are not touched by shifting, but every line is invalid after the
 core reset.
 
 Obligations of the neighbours
@@ -99,7 +101,8 @@ answer every address outside the map.
    into the faulty way meanwhile are gone.
 
 The write completes once the core has loaded the way mask and flushed the cache. From then on no
-lookup hits that way and no fill writes it. A write while ``STATUS.core_reset`` is 1 ends with ``pslverr`` and has no effect,
+lookup hits that way and no fill writes it. The write also refreshes the snapshot registers, so
+counters are read after a snapshot command of their own. A write while ``STATUS.core_reset`` is 1 ends with ``pslverr`` and has no effect,
 and is repeated once the core is out of reset.
 
 MBIST tests all 48 macros whatever ``WAY_DISABLE`` holds, so it can be run again with the way out of
@@ -107,8 +110,10 @@ service before the way is put back by a write that clears its bit. A way put bac
 empty.
 
 A reset of either domain alone keeps the way mask, which ``WAY_DISABLE`` reads back, so a faulty way
-never returns to service behind software's back. Only both resets together, as at power-up, clear
-it, and software then runs MBIST again before it enables the cache.
+never returns to service behind software's back. A reset of both domains together, as at power-up,
+clears it, and leaves ``CTRL.enable`` at 1, so the cache can hit a faulty way from the first fill
+that writes it. After such a reset the system keeps the front end's lookups away from the cache, or
+writes 0 to ``CTRL`` first, until this procedure has run.
 
 Scan
 ----
@@ -124,7 +129,7 @@ Power
 
 With no lookups, the clock gates of the way registers, the result queue, the line state, the
 counters and the MBIST unit stop the tree below them, and the 60 macro clock gates stop every macro
-clock pin, so an idle cache clocks only 171 core flops (157 before release 1.2), the gates and the
+clock pin, so an idle cache clocks only 183 core flops (157 before release 1.2), the gates and the
 trunk of the tree that reaches them. A macro is clocked only at an edge at which it takes an access. The idle
 standard-cell power target, at most 15% of the full-load value, rests on these gates, and the macros'
 own clock power falls with them.

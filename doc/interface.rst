@@ -388,14 +388,15 @@ acceptance E0 of the lookup that starts a sweep.
    * - invalidate or sweep and way disable
      - One accepted at D or earlier, or a sweep in progress, ends before the flush clears the lines.
    * - NRU bits and way disable
-     - While a way is out of service, a fill with no invalid way in service takes the ways in
-       service in turn from the cache's turn pointer, and the NRU bits are not used
-       (:ref:`spec-fill`).
+     - While a way is out of service, a fill that matches no valid line and finds no invalid way
+       in service takes the ways in service in turn from the cache's turn pointer, and the NRU bits
+       are not used (:ref:`spec-fill`).
    * - MBIST and way disable
      - The flush of a ``WAY_DISABLE`` write meets MBIST as a flush does. MBIST still tests all 48
        macros and clears every valid bit at its end.
    * - way disable and the same value
-     - A write of the value already held flushes the cache and changes nothing else.
+     - A write of the value already held flushes the cache and takes a snapshot, and the mask stays
+       as it was.
    * - way disable and resets
      - A reset of either domain alone keeps the mask. Only both resets together clear it
        (:ref:`interface-reset`).

@@ -3,9 +3,9 @@
 Registers
 =========
 
-The register file is a 32-bit APB4 slave on ``pclk``. It holds the cache enable and the way disable,
-passes them and the flush, MBIST start and snapshot commands to the core through a four-phase
-handshake, and reads the MBIST
+The register file is a 32-bit APB4 slave on ``pclk``. It holds the cache enable, passes the flush,
+MBIST start, snapshot and way disable commands to the core through a four-phase handshake, reads back
+the way mask that the core holds, and reads the MBIST
 results and event counters from snapshot registers that the core fills on command. Addresses are
 byte addresses on ``apb_paddr[11:0]``, and every register is one aligned word.
 
@@ -146,7 +146,7 @@ Access
 
 Reads complete without wait states, and so do writes to ``CTRL``. A write to ``CMD`` completes when
 the core has carried out the command, and a write to ``WAY_DISABLE`` when the core has loaded the
-way mask, both with wait states. ``CTRL`` takes bit 0 only when ``apb_pstrb[0]`` is 1. A write with
+way mask and flushed the cache, both with wait states. ``CTRL`` takes bit 0 only when ``apb_pstrb[0]`` is 1. A write with
 ``apb_pstrb[0]`` at 0 changes nothing and is not an error. ``WAY_DISABLE`` takes bits [7:0] when
 ``apb_pstrb[0]`` is 1 and bits [11:8] when ``apb_pstrb[1]`` is 1. Its other bits keep the mask's
 value, and the write runs the handshake whatever its strobes.

@@ -190,8 +190,9 @@ chosen in this order:
 When a way is out of service (:ref:`spec-way-disable`) and these rules give it, the fill takes the
 lowest-numbered invalid way in service instead, and with none, the ways in service in turn. The
 turn goes to the first way in service at or above the turn pointer, else to the lowest-numbered way
-in service, and the pointer then moves to the way above it. There is one pointer for the cache, and
-the core reset sets it to way 0.
+in service. The pointer then moves to the way numbered one above the way taken, from way 11 to way 0.
+There is one pointer for the cache, 12 flops clocked at every edge, and the core reset sets it to
+way 0.
 
 Rewriting a matching line in place keeps every way match one-hot. Because the NRU rule never leaves
 all 12 bits at one, the third choice always exists. A way out of service holds no valid line after
@@ -312,16 +313,23 @@ way that the write took out of service, and no fill accepted then is written to 
 
 A way put back in service starts empty, like every other way after the flush, and a stale line in
 its macros never hits again. A write of the value that the register already holds flushes the cache
-and changes nothing else. The write also takes a snapshot, as the snapshot command does. While a way
-is out of service, a set whose ways in service are all valid is filled in turn, and the NRU bits are
-kept but not used (:ref:`spec-fill`).
+and leaves the mask as it was. Every ``WAY_DISABLE`` write also takes a snapshot at the edge at
+which the core takes the command, as the snapshot command does, because the two commands share the
+snapshot enable. While a way is out of service, a fill that matches no valid line and finds no
+invalid way in service takes the ways in service in turn, and the NRU bits are kept but not used
+(:ref:`spec-fill`).
 
 A reset of either domain alone keeps the mask, so that it never returns a faulty way to service
 behind software's back. The mask is cleared only while both domains are in reset at once, as at
 power-up. A third two-flop reset synchronizer samples ``presetn`` on ``clk`` for this, and the mask
 is cleared at every ``clk`` edge at which both synchronized resets are asserted, which takes the two
-resets low together for at least 4 ns (three ``clk`` cycles). ``clk`` must run meanwhile
-(:ref:`spec-resets`).
+resets low together for at least 4 ns, more than four ``clk`` cycles. ``clk`` must run meanwhile
+(:ref:`spec-resets`). A read of ``WAY_DISABLE`` that overlaps such a clear may return either value.
+
+A reset of both domains therefore returns every way to service with the cache enabled, and lookups
+can hit a faulty way from the first line that a fill writes into it. Until software has written
+``WAY_DISABLE`` again, the cache gives no protection, which the integration notes state as an
+obligation of the system (:ref:`integration-way-disable`).
 
 Parity
 ------
@@ -778,7 +786,7 @@ The gates use the kit's integrated clock gate behind a wrapper, with ``scan_en``
 enable. The way-register, queue and macro gates stand at the same depth of the tree, on the leaves
 of the trunk. Both ends of the L2 path (macro read launch, way register) and of the L3 path (way
 register, queue entry) then see the same gate delay, and an idle cache stops the clock to every way
-register and every macro. Outside these gates 171 core flops stay clocked (pipeline control, the
+register and every macro. Outside these gates 183 core flops stay clocked (pipeline control, the
 first valid sample, the reset and command synchronizers, the scheduler, the sweep counter and, from
 release 1.2, the way mask).
 
