@@ -187,12 +187,14 @@ chosen in this order:
 #. Else the lowest-numbered invalid way.
 #. Else the lowest-numbered way whose NRU bit is clear.
 
-When a way is out of service (:ref:`spec-way-disable`) and these rules give it, the fill takes the
-lowest-numbered invalid way in service instead, and with none, the ways in service in turn. The
+When a way is out of service (:ref:`spec-way-disable`) and the second rule gives it, the fill takes
+the lowest-numbered invalid way in service instead, and with none, the ways in service in turn. The
 turn goes to the first way in service at or above the turn pointer, else to the lowest-numbered way
 in service. The pointer then moves to the way numbered one above the way taken, from way 11 to way 0.
 There is one pointer for the cache, 12 flops clocked at every edge, and the core reset sets it to
-way 0.
+way 0. A fill whose first or third rule gives a way out of service writes nothing. That can happen
+only before the flush of the ``WAY_DISABLE`` write that took the way out, and the flush would remove
+the line in any case.
 
 Rewriting a matching line in place keeps every way match one-hot. Because the NRU rule never leaves
 all 12 bits at one, the third choice always exists. A way out of service holds no valid line after
