@@ -1,7 +1,7 @@
 diff -ru a/constraints/crossings.sdc b/constraints/crossings.sdc
 --- a/constraints/crossings.sdc
 +++ b/constraints/crossings.sdc
-@@ -38,3 +38,15 @@
+@@ -38,3 +38,16 @@
  set snapshot [get_cells u_command.*_copy*]
  set_max_delay -ignore_clock_latency -from $snapshot -to [get_clocks pclk] $core_period
  set_false_path -hold -from $snapshot -to [get_clocks pclk]
@@ -12,8 +12,9 @@ diff -ru a/constraints/crossings.sdc b/constraints/crossings.sdc
 +set_max_delay -ignore_clock_latency -from $way_disable -to [get_clocks clk] $core_period
 +set_false_path -hold -from $way_disable -to [get_clocks clk]
 +
-+# The way mask changes only while a way disable write holds the bus or while both domains are in reset, so the
-+# register file reads it, and merges it with a write's strobed bytes, with the same bound.
++# The way mask changes only while a way disable write holds the bus, at least two pclk periods before the write
++# completes, or while both domains are in reset. The register file reads it, and merges it with a write's
++# strobed bytes, only in a later access, so one pclk period bounds it.
 +set way_mask [get_cells u_command.way_mask*]
-+set_max_delay -ignore_clock_latency -from $way_mask -to [get_clocks pclk] $core_period
++set_max_delay -ignore_clock_latency -from $way_mask -to [get_clocks pclk] $apb_period
 +set_false_path -hold -from $way_mask -to [get_clocks pclk]

@@ -7,7 +7,8 @@ ECO_BUILD ?= $(BUILD)_eco
 ECO_FOLDER = $(abspath $(ECO_BUILD))
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(filter-out build/% $(ECO_PATCHES),$(shell git ls-files --cached --others --exclude-standard))
+ECO_COPIED := $(filter-out build/% $(ECO_PATCHES),$(shell git ls-files --cached --others --exclude-standard 2>/dev/null \
+  || find . -type f -not -path './build/*' -not -path './.git/*' | sed 's|^\./||'))
 ECO_MAKE = $(MAKE) -C $(ECO_SOURCES) BUILD=$(ECO_FOLDER) CHECKS=$(ECO_FOLDER)/checks -o $(ECO_FOLDER)/6_eco.odb
 
 .PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco
@@ -20,9 +21,9 @@ eco-views: eco-layout
 	$(ECO_MAKE) views
 eco: eco-finish eco-views
 
-# The patched copy is made anew whenever a patch or a copied file changes, and its hashes are the stamp of the
-# stages after it.
-$(eval $(call stamp,eco_sources,$(ECO_COPIED) $(ECO_PATCHES)))
+# The patched copy is made anew whenever a patch or a copied file changes. Documents and run records are
+# copied but do not count, since some are drawn from the base's build.
+$(eval $(call stamp,eco_sources,$(filter-out doc/% README.rst runs/%,$(ECO_COPIED)) $(ECO_PATCHES)))
 $(ECO_BUILD)/stamps/sources: $(STAMPS)/eco_sources.inputs
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES) $(ECO_BUILD)/stamps
@@ -36,10 +37,15 @@ $(ECO_BUILD)/synth/uopc.v: $(ECO_BUILD)/stamps/sources
 
 # The changed netlist keeps the base's scan flops and chains, and the ECO script brings it into the base's
 # routed database.
-$(eval $(call stamp,eco_layout,$(ECO_BUILD)/stamps/sources $(ECO_BUILD)/synth/uopc.v $(BUILD)/6_eco.odb \
-  $(BUILD)/final/uopc.v))
+ECO_LAYOUT_INPUTS := eco/eco.mk flow/eco_function.tcl flow/eco_netlist.py tools/netlist_change.tcl flow/routing.tcl \
+  flow/stitch.tcl flow/clock_port.tcl flow/macro_clock.tcl $(SETTINGS) $(CONSTRAINTS) eco/constraints.patch
+$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_INPUTS) $(ECO_BUILD)/synth/uopc.v $(BUILD)/6_eco.odb $(BUILD)/final/uopc.v))
+# The way choice of the fill keeps its RTL, but the netlist change could not prove its resynthesized cone equal
+# to the base's and copied all 700 gates of it onto the set register's decode, which took 100 ps from the L3
+# paths. The base's own cone is therefore kept.
+ECO_KEPT_CONES := u_fill.fill_way
 $(ECO_BUILD)/6_eco.odb: $(STAMPS)/eco_layout.inputs
 	python3 flow/eco_netlist.py $(BUILD)/final/uopc.v $(ECO_BUILD)/synth/uopc.v $(ECO_BUILD)/eco_netlist.v \
-	  > $(ECO_BUILD)/eco_netlist.log
+	  $(ECO_KEPT_CONES) > $(ECO_BUILD)/eco_netlist.log
 	cd $(ECO_SOURCES) && BUILD=$(ECO_FOLDER) BASE_BUILD=$(abspath $(BUILD)) \
 	  $(LAYOUT) -log $(ECO_FOLDER)/6_eco.log flow/eco_function.tcl > /dev/null

@@ -1,7 +1,15 @@
 diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
 --- a/rtl/uopc.sv
 +++ b/rtl/uopc.sv
-@@ -164,6 +164,11 @@
+@@ -145,6 +145,7 @@
+   logic [3:0] fill_stage;
+   logic [SET_BITS-1:0] fill_set;
+   logic [WAYS-1:0] fill_way;
++  logic [WAYS-1:0] write_way;
+   logic [DATA_BITS-1:0] data0_wdata;
+   logic [DATA_BITS-1:0] data1_wdata;
+   logic [TAGW_BITS-1:0] tag_wdata;
+@@ -164,6 +165,10 @@
    logic [WAYS-1:0] read_valid;
    logic [WAYS-1:0] result_nru;
    logic clear_all;
@@ -9,7 +17,6 @@ diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
 +  logic mask_out_of_reset;
 +  logic [WAYS-1:0] way_disable;
 +  logic [WAYS-1:0] way_mask;
-+  logic way_mask_loaded;
  
    // chains are stitched in layout
    assign scan_out = '0;
@@ -45,17 +52,25 @@ diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
      .scan_en(scan_en),
      .request(command_request),
      .command(command_code),
-@@ -218,6 +234,9 @@
+@@ -218,6 +234,8 @@
      .mbist_start(mbist_start),
      .enable_pclk(enable_pclk),
      .enable(enable),
 +    .way_disable(way_disable),
 +    .way_mask(way_mask),
-+    .way_mask_loaded(way_mask_loaded),
      .event_lookup(lookup_accept),
      .event_hit(hit_delivered),
      .event_fill(fill_accept),
-@@ -490,6 +509,7 @@
+@@ -299,7 +317,7 @@
+     .fill_set(fill_set),
+     .invalidate_set(invalidate_set),
+     .sweep_set(sweep_set),
+-    .fill_way(fill_way),
++    .fill_way(write_way),
+     .array_set(array_set),
+     .array_enable(array_enable),
+     .tag_read(tag_read),
+@@ -490,9 +508,11 @@
      .parity_good(parity_good),
      .read_valid(read_valid),
      .result_nru(result_nru),
@@ -63,15 +78,19 @@ diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
      .fill_stage(fill_stage),
      .fill_set(fill_set),
      .fill_way(fill_way),
-@@ -543,6 +563,8 @@
++    .write_way(write_way),
+     .data0_wdata(data0_wdata),
+     .data1_wdata(data1_wdata),
+     .tag_wdata(tag_wdata),
+@@ -541,7 +561,7 @@
+     .hit_ways(hit_ways),
+     .fill_write(fill_stage[3]),
      .fill_set(fill_set),
-     .fill_way(fill_way),
+-    .fill_way(fill_way),
++    .fill_way(write_way),
      .clear_all(clear_all),
-+    .way_mask(way_mask),
-+    .way_mask_loaded(way_mask_loaded),
      .read_valid(read_valid),
      .result_nru(result_nru)
-   );
 diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
 --- a/rtl/uopc_command.sv
 +++ b/rtl/uopc_command.sv
@@ -83,44 +102,57 @@ diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
    input  logic scan_en,
    input  logic request,
    input  logic [1:0] command,
-@@ -12,6 +13,9 @@
+@@ -12,6 +13,8 @@
    output logic mbist_start,
    input  logic enable_pclk,
    output logic enable,
 +  input  logic [WAYS-1:0] way_disable,
 +  output logic [WAYS-1:0] way_mask,
-+  output logic way_mask_loaded,
    input  logic event_lookup,
    input  logic event_hit,
    input  logic event_fill,
-@@ -32,6 +36,8 @@
+@@ -32,6 +35,7 @@
  
    localparam logic [1:0] COMMAND_FLUSH = 2'd0;
    localparam logic [1:0] COMMAND_MBIST = 2'd1;
-+  localparam logic [1:0] COMMAND_SNAPSHOT = 2'd2;
 +  localparam logic [1:0] COMMAND_WAY_DISABLE = 2'd3;
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -47,6 +53,7 @@
+@@ -47,6 +51,7 @@
    logic [1:0] command_held;
    logic finish;
    logic take_snapshot;
-+  logic load_mask;
++  logic flushing;
  
    localparam int COUNTERS = 6;
    localparam int LOOKUPS = 0;
-@@ -95,7 +102,8 @@
+@@ -93,10 +98,13 @@
+     .q(enable)
+   );
  
-   assign flush_start = (state == START) && (command_held == COMMAND_FLUSH);
+-  assign flush_start = (state == START) && (command_held == COMMAND_FLUSH);
++  // a way disable loads the mask and then flushes, so that the ways taken out hold no valid line
++  assign flushing = (command_held == COMMAND_FLUSH) || (command_held == COMMAND_WAY_DISABLE);
++  assign flush_start = (state == START) && flushing;
    assign mbist_start = (state == START) && (command_held == COMMAND_MBIST);
--  assign take_snapshot = (state == START) && command_held[1];
-+  assign take_snapshot = (state == START) && (command_held == COMMAND_SNAPSHOT);
-+  assign load_mask = (state == START) && (command_held == COMMAND_WAY_DISABLE);
-   assign finish = ((state == START) && (command_held != COMMAND_FLUSH)) || ((state == FLUSH) && flush_done);
++  // a way disable takes a snapshot as well, which keeps the snapshot enable as it was before release 1.2
+   assign take_snapshot = (state == START) && command_held[1];
+-  assign finish = ((state == START) && (command_held != COMMAND_FLUSH)) || ((state == FLUSH) && flush_done);
++  assign finish = ((state == START) && !flushing) || ((state == FLUSH) && flush_done);
  
    // command handshake
-@@ -150,6 +158,25 @@
+   always_ff @(posedge clk) begin
+@@ -122,7 +130,7 @@
+           if (!request_seen) begin
+             dropped <= 1'b1;
+           end
+-          if (command_held == COMMAND_FLUSH) begin
++          if (flushing) begin
+             state <= FLUSH;
+           end
+         end
+@@ -150,6 +158,17 @@
      end
    end
  
@@ -130,16 +162,8 @@ diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
 +  always_ff @(posedge clk) begin
 +    if (rst && apb_rst) begin
 +      way_mask <= '0;
-+    end else if (load_mask) begin
++    end else if ((state == START) && (command_held == COMMAND_WAY_DISABLE)) begin
 +      way_mask <= way_disable;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      way_mask_loaded <= 1'b0;
-+    end else begin
-+      way_mask_loaded <= load_mask;
 +    end
 +  end
 +
@@ -149,7 +173,7 @@ diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
 diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
 --- a/rtl/uopc_fill.sv
 +++ b/rtl/uopc_fill.sv
-@@ -17,6 +17,7 @@
+@@ -17,9 +17,11 @@
    input  logic [WAYS-1:0] parity_good,
    input  logic [WAYS-1:0] read_valid,
    input  logic [WAYS-1:0] result_nru,
@@ -157,77 +181,73 @@ diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
    output logic [3:0] fill_stage,
    output logic [SET_BITS-1:0] fill_set,
    output logic [WAYS-1:0] fill_way,
-@@ -38,6 +39,8 @@
-   logic crossing;
-   logic [TAGW_PARITY_BIT-1:0] checked_bits;
++  output logic [WAYS-1:0] write_way,
+   output logic [DATA_BITS-1:0] data0_wdata,
+   output logic [DATA_BITS-1:0] data1_wdata,
+   output logic [TAGW_BITS-1:0] tag_wdata,
+@@ -40,6 +42,15 @@
    logic [WAYS-1:0] same_line;
-+  logic [WAYS-1:0] free_ways;
-+  logic [WAYS-1:0] marked_ways;
    logic [WAYS-1:0] candidates;
    logic [WAYS-1:0] choice;
++  logic [WAYS-1:0] free_ways;
++  logic [WAYS-1:0] lowest_invalid;
++  logic [WAYS-1:0] in_service;
++  logic [WAYS-1:0] from_turn;
++  logic [WAYS-1:0] in_turn;
++  logic [WAYS-1:0] turn_way;
++  logic [WAYS-1:0] turn;
++  logic [WAYS-1:0] other_way;
++  logic take_other;
  
-@@ -69,12 +72,14 @@
- 
-   assign fill_set = buffer_addr[OFFSET_BITS +: SET_BITS];
- 
--  // same line, else lowest invalid way, else lowest way not recently used
-+  // same line, else lowest free way, else lowest way not recently used, else lowest way in service
-   for (genvar w = 0; w < WAYS; w++) begin : g_way
--    assign same_line[w] = read_valid[w] & parity_good[w] & (way_tag[w * TAG_BITS +: TAG_BITS] == buffer_addr[ADDR_BITS-1 -: TAG_BITS]) & (way_mode[w * MODE_BITS +: MODE_BITS] == buffer_mode) & (way_offset[w * OFFSET_BITS +: OFFSET_BITS] == buffer_addr[OFFSET_BITS-1:0]);
-+    assign same_line[w] = read_valid[w] & ~way_mask[w] & parity_good[w] & (way_tag[w * TAG_BITS +: TAG_BITS] == buffer_addr[ADDR_BITS-1 -: TAG_BITS]) & (way_mode[w * MODE_BITS +: MODE_BITS] == buffer_mode) & (way_offset[w * OFFSET_BITS +: OFFSET_BITS] == buffer_addr[OFFSET_BITS-1:0]);
+   // fill buffer
+   uopc_clock_gate u_buffer_gate (
+@@ -83,6 +94,46 @@
+     end
    end
  
--  assign candidates = (|same_line) ? same_line : (~&read_valid) ? ~read_valid : ~result_nru;
++  // ways out of service
++  // Ways out of service are invalid once their flush is done, so the choice above falls on one only as the
++  // lowest invalid way. The way that replaces it is registered beside the choice and merged at the write,
++  // which leaves the choice's own late path as it was.
 +  assign free_ways = ~read_valid & ~way_mask;
-+  assign marked_ways = result_nru | way_mask;
-+  assign candidates = (|same_line) ? same_line : (|free_ways) ? free_ways : (~&marked_ways) ? ~marked_ways : ~way_mask;
-   assign choice = candidates & (~candidates + WAYS'(1));
- 
-   always_ff @(posedge clk) begin
-diff -ru a/rtl/uopc_line_state.sv b/rtl/uopc_line_state.sv
---- a/rtl/uopc_line_state.sv
-+++ b/rtl/uopc_line_state.sv
-@@ -12,6 +12,8 @@
-   input  logic [SET_BITS-1:0] fill_set,
-   input  logic [WAYS-1:0] fill_way,
-   input  logic clear_all,
-+  input  logic [WAYS-1:0] way_mask,
-+  input  logic way_mask_loaded,
-   output logic [WAYS-1:0] read_valid,
-   output logic [WAYS-1:0] result_nru
- );
-@@ -37,6 +39,7 @@
-     logic fill_here;
-     logic [WAYS-1:0] set_ways;
-     logic [WAYS-1:0] used_ways;
-+    logic [WAYS-1:0] dropped_ways;
-     logic set_clk;
-     logic [WAYS-1:0] set_valid;
-     logic [WAYS-1:0] set_nru;
-@@ -45,10 +48,11 @@
-     assign fill_here = fill_write && fill_set == SET_BITS'(s);
-     assign set_ways = (fill_here ? fill_way : '0) | (result_here ? hit_ways : '0);
-     assign used_ways = nru[s] | set_ways;
-+    assign dropped_ways = (result_here ? clear_ways : '0) | (way_mask_loaded ? way_mask : '0);
- 
-     uopc_clock_gate u_set_gate (
-       .clk(clk),
--      .enable(rst || clear_all || result_here || fill_here),
-+      .enable(rst || clear_all || result_here || fill_here || way_mask_loaded),
-       .test_enable(scan_en),
-       .gated_clk(set_clk)
-     );
-@@ -58,8 +62,8 @@
-         set_valid <= '0;
-         set_nru <= '0;
-       end else begin
--        set_valid <= (set_valid & ~(result_here ? clear_ways : '0)) | (fill_here ? fill_way : '0);
--        set_nru <= (&used_ways) ? set_ways : used_ways;
-+        set_valid <= (set_valid & ~dropped_ways) | (fill_here ? fill_way & ~way_mask : '0);
-+        set_nru <= (&(used_ways | way_mask)) ? set_ways : used_ways;
-       end
-     end
- 
++  assign lowest_invalid = ~read_valid & (read_valid + WAYS'(1));
++  assign take_other = ~(|same_line) & (|(lowest_invalid & way_mask));
++  assign in_service = ~way_mask;
++
++  for (genvar w = 0; w < WAYS; w++) begin : g_turn
++    assign from_turn[w] = |turn[w:0];
++  end
++
++  assign in_turn = in_service & from_turn;
++  assign turn_way = (|in_turn) ? (in_turn & (~in_turn + WAYS'(1))) : (in_service & (~in_service + WAYS'(1)));
++
++  always_ff @(posedge clk) begin
++    if (fill_stage[2]) begin
++      if (!take_other) begin
++        other_way <= '0;
++      end else if (|free_ways) begin
++        other_way <= free_ways & (~free_ways + WAYS'(1));
++      end else begin
++        other_way <= turn_way;
++      end
++    end
++  end
++
++  // the turn pointer moves past each way that it gives
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      turn <= WAYS'(1);
++    end else if (fill_stage[2] && take_other && !(|free_ways) && (|turn_way)) begin
++      turn <= {turn_way[WAYS-2:0], turn_way[WAYS-1]};
++    end
++  end
++
++  // a choice that falls on a way out of service writes nothing, as in a fill accepted before the flush
++  assign write_way = (fill_way & ~way_mask) | other_way;
++
+   // words written to the chosen way
+   assign end_offset = LOW_BITS'(buffer_addr[OFFSET_BITS-1:0]) + LOW_BITS'(buffer_len[3:0]) + LOW_BITS'(buffer_len[7:4]) + LOW_BITS'(buffer_len[11:8]) + LOW_BITS'(buffer_len[15:12]) + LOW_BITS'(buffer_len[19:16]) + LOW_BITS'(buffer_len[23:20]);
+   assign crossing = end_offset > LOW_BITS'(32);
 diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
 --- a/rtl/uopc_regfile.sv
 +++ b/rtl/uopc_regfile.sv
@@ -248,17 +268,16 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
    input  logic [319:0] snapshot
  );
  
-@@ -34,6 +38,9 @@
+@@ -34,6 +38,8 @@
    logic select_command;
    logic select_status;
    logic select_snapshot;
 +  logic select_way_disable;
 +  logic way_disable_write;
-+  logic [WAYS-1:0] way_disable_next;
    logic [31:0] strobed;
    logic command_valid;
    logic command_write;
-@@ -75,12 +82,18 @@
+@@ -75,12 +81,14 @@
    assign select_command = aligned && word == 10'd1;
    assign select_status = aligned && word == 10'd2;
    assign select_snapshot = aligned && word >= 10'd4 && word <= 10'd13;
@@ -271,14 +290,10 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
 -  assign legal = apb_pwrite ? (select_ctrl || (select_command && command_valid)) : (select_ctrl || select_command || select_status || select_snapshot);
 +  assign way_disable_write = apb_pwrite && select_way_disable;
 +  assign legal = apb_pwrite ? (select_ctrl || (select_command && command_valid) || select_way_disable) : (select_ctrl || select_command || select_status || select_snapshot || select_way_disable);
-+
-+  // way disable takes its bytes by strobe, the others from the mask in force
-+  assign way_disable_next[7:0] = apb_pstrb[0] ? apb_pwdata[7:0] : way_mask[7:0];
-+  assign way_disable_next[WAYS-1:8] = apb_pstrb[1] ? apb_pwdata[WAYS-1:8] : way_mask[WAYS-1:8];
  
    // read data
    always_comb begin
-@@ -98,7 +111,9 @@
+@@ -98,7 +106,9 @@
      endcase
    end
  
@@ -289,7 +304,7 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
    always_comb begin
      read_data = '0;
      if (select_ctrl) begin
-@@ -107,6 +122,9 @@
+@@ -107,6 +117,9 @@
      if (select_status) begin
        read_data[1:0] = {enable_seen, ~core_seen};
      end
@@ -299,7 +314,7 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
      if (select_snapshot && core_seen) begin
        read_data = snapshot_word;
      end
-@@ -123,6 +141,7 @@
+@@ -123,6 +136,7 @@
        apb_prdata <= '0;
        apb_pslverr <= 1'b0;
        enable_pclk <= 1'b1;
@@ -307,15 +322,17 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
      end else begin
        if (apb_psel && apb_penable && ready) begin
          active <= 1'b0;
-@@ -138,9 +157,14 @@
+@@ -138,9 +152,16 @@
            pending <= 1'b1;
            request <= 1'b1;
            command <= strobed[2:1];
 +        end else if (way_disable_write && core_seen) begin
++          // unstrobed bytes keep the mask in force
 +          pending <= 1'b1;
 +          request <= 1'b1;
 +          command <= 2'd3;
-+          way_disable <= way_disable_next;
++          way_disable[7:0] <= apb_pstrb[0] ? apb_pwdata[7:0] : way_mask[7:0];
++          way_disable[WAYS-1:8] <= apb_pstrb[1] ? apb_pwdata[WAYS-1:8] : way_mask[WAYS-1:8];
          end else begin
            ready <= 1'b1;
 -          apb_pslverr <= !legal || (command_write && !core_seen);

@@ -14,8 +14,9 @@ source flow/stitch.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# A threshold swap keeps the cell's outline and pins, so it counts as no change to the wires.
 proc placement_of {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+  list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation] [$inst getOrient]
 }
 
 proc signal_nets {inst} {
@@ -29,12 +30,84 @@ proc signal_nets {inst} {
   return $nets
 }
 
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [placement_of $inst] [signal_nets $inst]]
+  }
+  return $states
+}
+
+# the pins of each signal net, with the master and place of their cells
+proc net_states {} {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [placement_of $inst]]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
+# Every net whose pins, or whose cells' masters or places, changed since the given states loses its wires, to
+# be routed again. The cells added, changed and removed are counted as well.
+proc destroy_changed_wires {cells nets label} {
+  set block [ord::get_db_block]
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+      continue
+    }
+    if {[dict get $cells $name] ne [list [placement_of $inst] [signal_nets $inst]]} {
+      incr changed
+    }
+    dict unset cells $name
+  }
+  set destroyed 0
+  dict for {name pins} [net_states] {
+    if {[dict exists $nets $name] && [dict get $nets $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "function eco cells, $label: $added added, $changed with other nets or places,\
+    [dict size $cells] removed, wires of $destroyed nets destroyed"
+}
+
+# The incremental global route routes only nets without wires, around the wires of every other net.
+proc route_globally {report limit label} {
+  file delete $report
+  global_route -end_incremental -congestion_report_file $report
+  check_overflow $report $limit $label
+}
+
+# Base cells keep their masters and places: repair sizes and buffers only the new logic and the nets it
+# reaches, and legalization moves only new cells.
+proc hold_base_cells {hold} {
+  global before
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      $inst setDoNotTouch $hold
+      if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+        $inst setPlacementStatus [expr {$hold ? "LOCKED" : "PLACED"}]
+      }
+    }
+  }
+}
+
 # cells of the base
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [placement_of $inst] [signal_nets $inst]]
-}
+set before [cell_states]
+set before_nets [net_states]
 
 # patched netlist
 # The netlist change keeps every base cell that still serves, pairs registers by name, and brings the gates
@@ -56,7 +129,6 @@ foreach inst [$block getInsts] {
 puts "netlist change: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
 # scan flops for the new registers
-set scan_en [[$block findBTerm scan_en] getNet]
 set scan_twins {}
 foreach inst $new_flops {
   set master [[$inst getMaster] getName]
@@ -123,26 +195,35 @@ foreach inst [$block getInsts] {
   lappend hosts [list [$box xMin] [$box yMin] $port $inst]
 }
 
+# A leaf takes at most two new flops while another leaf of the clock is free, so that no branch of the tree
+# gains more than two clock pins where it can be helped.
 set stitched 0
 set taken {}
+set leaf_loads {}
 foreach unit [scan_units $scan_twins] {
   lassign $unit x y port flops
   set host ""
-  set best ""
-  foreach candidate $hosts {
-    lassign $candidate host_x host_y host_port inst
-    if {$host_port ne $port || [dict exists $taken $inst]} continue
-    set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set host $inst
+  foreach limit [list 2 [llength $hosts]] {
+    set best ""
+    foreach candidate $hosts {
+      lassign $candidate host_x host_y host_port inst
+      if {$host_port ne $port || [dict exists $taken $inst]} continue
+      set leaf_name [[net_of $inst CLK] getName]
+      if {[dict exists $leaf_loads $leaf_name] && [dict get $leaf_loads $leaf_name] + [llength $flops] > $limit} continue
+      set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set host $inst
+      }
     }
+    if {$host ne ""} break
   }
   if {$host eq ""} {
     error "no chain host of clock $port for [lmap flop $flops { $flop getName }]"
   }
   dict set taken $host 1
   set leaf [net_of $host CLK]
+  dict incr leaf_loads [$leaf getName] [llength $flops]
   set enable [net_of $host SE]
   set source [net_of $host SI]
   foreach flop $flops {
@@ -159,76 +240,120 @@ foreach unit [scan_units $scan_twins] {
 global_connect
 puts "scan: $stitched new flops stitched"
 
-# legal places for the new cells, every base cell held where it is
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# legal places for the new cells
+hold_base_cells 1
+detailed_placement
+
+# Gates that the netlist change hangs on a base net load its base paths, some of them the L3 paths. Each
+# such net gets one buffer ahead of its new loads, so that its base loads see one pin more at most.
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $before [[$driver getInst] getName]]} continue
+  set new_loads {}
+  set base_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]]} {
+      if {[[$iterm getMTerm] getName] ni {SI SE CLK}} {
+        lappend new_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    } else {
+      incr base_loads
+    }
   }
+  if {![llength $new_loads] || !$base_loads} continue
+  insert_buffer -load_pins $new_loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_isolation \
+    -net_name eco_isolation_net
+  incr isolated
 }
+puts "netlist change: $isolated base nets buffered ahead of their new loads"
 detailed_placement
 check_placement
 
-# Repair sizes and buffers only the new logic and the nets it reaches: no base cell may change.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    set_dont_touch [get_cells -quiet [$inst getName]]
-  }
+# global routes of the new nets, and the constraints read again, since their exceptions name new registers
+destroy_changed_wires $before $before_nets "netlist change"
+global_route -end_incremental
+foreach mode $tree_modes {
+  read_sdc -mode $mode constraints/uopc_$mode.sdc
 }
+
+# The new nets' slew, load and fanout are repaired on global routes first. Setup and hold wait for the
+# detailed routes, because global-route estimates read the base's paths up to 65 ps worse than extraction.
+set states [cell_states]
+set nets [net_states]
+global_route -start_incremental
 estimate_parasitics -global_routing
 report_scenes "netlist change"
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+destroy_changed_wires $states $nets "design repair"
+# The first route counts the overflow of edges beside the kept wires, which the detailed router clears: 55
+# tracks after the netlist change routed with no marker (run record 19).
+route_globally $build/6_eco_grt_congestion.rpt 60 "after the netlist change"
+hold_base_cells 0
+route_detail 6_eco_first
+write_db $build/6_eco_first.odb
+report_scenes "first route"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/6_eco_first_paths.rpt
 
-# Every net on a cell that was added, changed or removed loses its wires and is routed again.
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [placement_of $inst]
-            || [lindex [dict get $before $name] 1] ne [signal_nets $inst]} {
-    incr changed
-  } else {
-    dict unset before $name
-    continue
-  }
-  foreach net [signal_nets $inst] {
-    dict set touched $net 1
-  }
-  dict unset before $name
-}
-dict for {name state} $before {
-  foreach net [lindex $state 1] {
-    dict set touched $net 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "function eco cells: $added added, $changed with other nets or places, [dict size $before] removed, wires of $destroyed nets destroyed"
+# timing repair on the extracted wires
+hold_base_cells 1
+remove_fillers
+set states [cell_states]
+set nets [net_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin 0
 
-file delete $build/6_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
-check_overflow $build/6_eco_congestion.rpt $eco_overflow_limit "after the function eco"
+# Repair may not size base cells, but a cell may change its threshold in place, with the same outline, pins
+# and wires. Base cells on paths left negative go back to SLVT, a round at a time.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+set vt_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  set swapped_now 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> kind]} continue
+      if {[string match ICG* $kind] || [get_lib_cells -quiet */${kind}_ASAP7_75t_SL] eq ""} continue
+      replace_cell $cell ${kind}_ASAP7_75t_SL
+      incr swapped_now
+    }
+  }
+  incr vt_swaps $swapped_now
+  if {!$swapped_now} break
+}
+puts "function eco: $vt_swaps cells on negative paths swapped to SLVT"
+detailed_placement
+check_placement
+destroy_changed_wires $states $nets "timing repair"
+route_globally $build/6_eco_congestion.rpt $eco_overflow_limit "after the timing repair"
+hold_base_cells 0
 
 route_detail 6_eco
 
-report_scenes "function eco"
+# Every cell that the ECO added carries the prefix eco, so that the frozen check can name them as one group.
+# Fill cells and the new registers keep their names.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [string match eco* $name] || [string match FILLER* $name]
+      || [string match DECAP* $name] || [[$inst getMaster] findMTerm SI] ne "NULL"} continue
+  $inst rename "eco_$name"
+  incr renamed
+}
+puts "function eco: $renamed added cells renamed"
+
+report_scenes "eco"
 source flow/macro_clock.tcl
 report_macro_clock $build/6_eco_macro_clock.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/6_eco_paths.rpt

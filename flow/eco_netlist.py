@@ -1,12 +1,4 @@
-"""Give the patched netlist the scan structure of the base's final netlist.
-
-usage: eco_netlist.py BASE_FINAL.v PATCHED_SYNTH.v OUT.v
-
-Every register that the base holds becomes the base's scan flop again, with its scan input taken from the
-same chain neighbour, the lockup latches are copied, and each scan output is driven by the end of its chain.
-Gates and nets of the patched netlist get the prefix eco_, so that none pairs with a base cell by name and
-every gate that the ECO adds can be told from the base's.
-"""
+"""usage: eco_netlist.py BASE_FINAL.v PATCHED_SYNTH.v OUT.v [REGISTER_PREFIX ..]"""
 
 import re
 import sys
@@ -69,14 +61,57 @@ def base_chains(text):
     return cells, scan, ends
 
 
+def kept_cones(base_cells, driver, patterns):
+    """The input cones of the base's registers that match the patterns, cut at registers, macros and ports:
+    the cells, and the nets at the cut with the register or port that drives each."""
+    cells = {}
+    leaves = {}
+    roots = {}
+    for name, (master, pins) in base_cells.items():
+        if is_register(master) and any(name.startswith(pattern) for pattern in patterns):
+            roots[name] = pins["D"].strip()
+    stack = list(roots.values())
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in driver:
+            leaves[net] = ("port", net)
+            continue
+        name, pin = driver[net]
+        master, pins = base_cells[name]
+        if is_register(master):
+            leaves[net] = ("register", name, pin)
+            continue
+        if is_macro(master):
+            raise SystemExit(f"kept cone reaches macro {name}")
+        cells[name] = (master, pins)
+        for input_pin, input_net in pins.items():
+            if input_pin not in OUTPUTS:
+                stack.append(input_net.strip())
+    return roots, cells, leaves
+
+
 def escape(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
 
 
-def main(base_path, patched_path, out_path):
+# Every register that the base holds becomes the base's scan flop again, with its scan input taken from the
+# same chain neighbour, the lockup latches are copied, and each scan output is driven by the end of its chain.
+# Registers named by a prefix keep the base's own input cone, cell for cell. Gates and nets of the patched
+# netlist get the prefix eco_, so that none pairs with a base cell by name.
+def main(base_path, patched_path, out_path, *kept_patterns):
     base = open(base_path).read()
     patched = open(patched_path).read()
     base_cells, scan, ends = base_chains(base)
+    base_driver = {}
+    for name, (master, pins) in base_cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                base_driver[net.strip()] = (name, pin)
+    kept_roots, kept_cells, kept_leaves = kept_cones(base_cells, base_driver, kept_patterns)
 
     ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+);", patched, re.M))
 
@@ -99,6 +134,18 @@ def main(base_path, patched_path, out_path):
             output_net[name] = pins.get("QN", pins.get("Q"))
 
     inverters = []
+
+    # a kept cone's nets keep the base's names, and its cut nets are the patched netlist's
+    def kept_net(net):
+        net = net.strip()
+        if net not in kept_leaves:
+            return escape(net.lstrip("\\").rstrip()) if net.startswith("\\") else net
+        leaf = kept_leaves[net]
+        if leaf[0] == "port":
+            return net
+        if leaf[1] not in output_net:
+            raise SystemExit(f"kept cone reads register {leaf[1]}, which the patched netlist lacks")
+        return net_name(output_net[leaf[1]])
 
     def chain_net(origin):
         kind, name, inverted = origin
@@ -131,6 +178,8 @@ def main(base_path, patched_path, out_path):
                 swapped += 1
             else:
                 kept += 1
+            if name in kept_roots:
+                connections["D"] = kept_net(kept_roots[name])
         else:
             cell_name = escape("eco_" + name)
         if "scan_out[" in pins.get("Y", ""):
@@ -151,6 +200,19 @@ def main(base_path, patched_path, out_path):
                        f"    .Q({name}_q)\n  );\n")
         wires.append(f"  wire {name}_q;\n")
     wires += [f"  wire eco_scan_inverted_{index};\n" for index in range(len(inverters))]
+
+    # the kept cones, cell for cell as the base holds them
+    cone_cells = []
+    kept_wires = set()
+    for name, (master, pins) in kept_cells.items():
+        connections = {pin: kept_net(net) for pin, net in pins.items()}
+        for net in connections.values():
+            if not net.startswith("eco_") and net.split("[")[0] not in ports:
+                kept_wires.add(net)
+        body = ",\n".join(f"    .{pin}({net})" for pin, net in connections.items())
+        cone_cells.append(f"  {master} {escape(name)}(\n{body}\n  );\n")
+    wires += [f"  wire {net};\n" for net in sorted(kept_wires)]
+    lockups += cone_cells
     tail = tail.replace("endmodule", "".join(lockups + inverters) + "endmodule", 1)
     head = "".join(pieces)
 
@@ -165,8 +227,8 @@ def main(base_path, patched_path, out_path):
     first_cell = head.find(");\n", head.find("module")) + 3
     head = head[:first_cell] + "".join(wires) + head[first_cell:]
     open(out_path, "w").write(head + tail)
-    print(f"scan flops {swapped}, registers left as synthesized {kept}, lockups {len(lockups)}, "
-          f"inverted links {len(inverters)}")
+    print(f"scan flops {swapped}, registers left as synthesized {kept}, lockups {len(lockups) - len(kept_cells)}, "
+          f"inverted links {len(inverters)}, kept cone cells {len(kept_cells)} for {len(kept_roots)} registers")
 
 
 if __name__ == "__main__":

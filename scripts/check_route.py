@@ -6,8 +6,14 @@ import re
 import sys
 from pathlib import Path
 
-build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/uopc")
-pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending")
+arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
+# The functional ECO's layout (--eco) reports no slew of its own, which the sign-off command's electrical check
+# judges, and its items carry their own prefix in the pending list.
+functional_eco = "--eco" in sys.argv
+prefix = "eco-" if functional_eco else ""
+build = Path(arguments[0]) if len(arguments) > 0 else Path("build/uopc")
+pending_file = Path(arguments[1]) if len(arguments) > 1 else Path("signoff/pending")
+
 log = build / "6_eco.log"
 drc = build / "6_eco_drc.rpt"
 
@@ -22,6 +28,7 @@ failures = 0
 
 def judge(name, good, figure):
     global failures
+    name = prefix + name
     if good:
         print(f"PASS {name}: {figure}")
     elif name in pending:
@@ -48,6 +55,9 @@ if len(scenes) < 6:
 for scene, setup, hold in scenes:
     judge(f"route-setup-{scene}", float(setup) >= 0, f"{setup} ps")
     judge(f"route-hold-{scene}", float(hold) >= 0, f"{hold} ps")
+
+if functional_eco:
+    sys.exit(1 if failures else 0)
 
 slews = re.findall(r"^eco slew (\S+): worst ([0-9.]+) ps at (\S+), limit ([0-9.]+) ps, ([0-9]+) pins over$", text, re.M)
 if len(slews) < 3:
