@@ -1031,6 +1031,13 @@ about 48,000 synthesized cells. The frozen RTL synthesizes to 47,904 cells, 13,7
 The sign-off size setting of 94,000 cells is a ceiling, twice the corrected planned size, because synthesis
 settings alone move the count by half. It is not a target.
 
+Release 1.2 adds the way disable as a functional ECO on the routed layout of the frozen RTL. Its patched
+RTL adds 50 registers (the way mask and its reset synchronizer, the way disable word, the replacement way
+and the turn pointer). Set against the base's routed netlist, the patched netlist brings 422 cells that the
+base lacks, the registers included, and leaves 97 base gates without a load. The ECO may therefore add at most
+844 cells, twice what the patch synthesizes to, with room for the buffers and repair that place and route
+add.
+
 .. _spec-die:
 
 Die size
