@@ -206,3 +206,123 @@ lookup queued, and scan shift and capture. Each passed but for the rows below.
      - low
      - The three documents are written again from the release run.
      - the release run record
+
+Way disable
+-----------
+
+The way-disable register of release 1.2 was reviewed twice in the same way, each time by a reader who had
+no part in it and got the requirements and the changed specification, before and after its design changed.
+The cases worked through were a fill to a way that leaves service, accepted or waiting, the mask load in the
+cycle of a hit, a way put back with its old line, the NRU bits with every way in service marked, all 12
+ways out, a stuck tag bit in a way out of service, each reset alone during the write's handshake, MBIST,
+flush, sweeps and back-to-back writes. The fixes are in the specification. The tests named are runs of the
+ECO's testbench, which the patches in ``eco/`` make from the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - Way 5 of a faulty macro out of service. ``presetn`` alone cleared the core's mask, and a fill to
+       a set whose only invalid way was way 5 went there, after which a lookup hit it with wrong data and
+       no error, while ``WAY_DISABLE`` read 0.
+     - high
+     - A reset of either domain alone keeps the mask, only both resets together clear it, and a read
+       returns the mask.
+     - the reset runs with ``presetn`` alone at 40 ns while a way is out of service
+   * - R21
+     - The mask's clear of the valid bits at D+1 needed the 64 set clock gates, which open only for a
+       reset, flush, fill or L3 result in their set, so an idle cache kept the way's lines valid.
+     - medium
+     - The ``WAY_DISABLE`` write flushes the cache after loading the mask, and the flush opens every
+       gate.
+     - the way-disable run with the cache idle around the write
+   * - R22
+     - A fill of a resident line accepted at D-2 matched the line in the departing way and wrote it,
+       and the line was lost.
+     - medium
+     - The flush after the load removes every line. Fills after it never choose a way out of service.
+     - the way-disable runs with fills accepted around the write
+   * - R23
+     - The base testbench's control run treats 0x00C as unmapped and writes all ones there, which takes
+       every way out of service in release 1.2.
+     - medium
+     - The ECO's testbench patch moves that case to another unmapped word. The base's testbench is
+       unchanged for the base.
+     - the control run of the ECO's testbench
+   * - R24
+     - The crossings table said that the word is held stable during a core reset, although a write could
+       land in the first 22 ns of one.
+     - low
+     - The mask no longer loads during a core reset. It loads only on the synchronized request.
+     - sign-off's crossing check on the ECO's layout
+   * - R25
+     - The fourth way choice was said to follow only a change of ``WAY_DISABLE``.
+     - low
+     - The fill rules were written again: a second-rule way out of service is replaced by an invalid
+       way in service or the turn pointer.
+     - the way-disable runs with one and two ways in service
+   * - R26
+     - The count of flops that stay clocked (157) left out the new ones.
+     - low
+     - 183 from release 1.2, in the specification and the integration notes.
+     - the idle-power check on the ECO's layout
+   * - R27
+     - With ``clk`` stopped, ``presetn`` cleared the register but not the mask.
+     - low
+     - Only both resets clear the mask, and ``clk`` must run while ``presetn`` is low.
+     - the reset runs
+   * - R28
+     - With all 12 ways out, a fill never wrote, and a sweep waiting for its write had no start.
+     - low
+     - Such a fill takes both its slots and writes nothing, and waiters start as if it had written.
+     - the way-disable run with all ways out and a sweep behind a fill
+   * - R29
+     - Between the end of MBIST and the ``WAY_DISABLE`` write, fills could write the faulty way and
+       lookups hit it.
+     - low
+     - The integration procedure disables the cache around MBIST and the write.
+     - the end-to-end MBIST run
+   * - R30
+     - A reset of both domains clears the mask and leaves the cache enabled, so a faulty way can hit
+       before software runs.
+     - medium
+     - Stated as an obligation of the system in the specification and the integration notes.
+     - none: a system rule, not a block behaviour
+   * - R31
+     - The mask could hold test data after scan shift or a ``presetn`` released before ``clk`` ran.
+     - medium
+     - Both resets are applied together after scan, overlapping by at least 4 ns with ``clk`` running.
+     - the reset runs at the minimum overlap
+   * - R32
+     - The NRU row of the interface table sent a refill of a resident line to the turn pointer.
+     - medium
+     - The row and the fill rules state that a matching line keeps its way.
+     - the way-disable run that refills resident lines with a way out
+   * - R33
+     - A ``WAY_DISABLE`` write also takes a snapshot, which the documents did not say.
+     - low
+     - Stated in the register map, the specification and the integration notes.
+     - the way-disable run that reads the counters after a write
+   * - R34
+     - The turn pointer's move and its flops were not stated exactly.
+     - low
+     - It moves to the way above the one taken, from 11 to 0, and its 12 flops are clocked at every
+       edge.
+     - the way-disable run with all ways in service valid
+   * - R35
+     - A read of ``WAY_DISABLE`` that overlaps a clear by both resets can see the mask change.
+     - low
+     - The specification allows either value for such a read.
+     - none: the outcome is stated
+   * - R36
+     - The register map still said that the write completes when the mask is loaded and that the
+       register file holds the way disable.
+     - low
+     - The register map says that the write completes after the flush and that the core holds the mask.
+     - none: a text fix
