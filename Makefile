@@ -128,7 +128,8 @@ SIGNOFF_THREADS ?= $(shell echo $$(( $$(nproc) / 2 )))
 .PHONY: signoff release
 signoff: all eco
 	$(MAKE) $(OWN_CHECKS)
-	$(ECO_MAKE) CHECK_SCAN_DEF=$(abspath $(BUILD))/3_scan.def $(OWN_CHECKS)
+	$(MAKE) eco-check-route
+	$(ECO_MAKE) CHECK_SCAN_DEF=$(abspath $(BUILD))/3_scan.def $(filter-out check-route,$(OWN_CHECKS))
 	signoff run signoff/uopc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)_signoff.log 2>&1 & base=$$!; \
 	  signoff run signoff/uopc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(ECO_BUILD)_signoff.log 2>&1; \
 	  eco=$$?; wait $$base; base=$$?; tail -3 $(BUILD)_signoff.log $(ECO_BUILD)_signoff.log; \

@@ -49,3 +49,8 @@ $(ECO_BUILD)/6_eco.odb: $(STAMPS)/eco_layout.inputs
 	  $(ECO_KEPT_CONES) > $(ECO_BUILD)/eco_netlist.log
 	cd $(ECO_SOURCES) && BUILD=$(ECO_FOLDER) BASE_BUILD=$(abspath $(BUILD)) \
 	  $(LAYOUT) -log $(ECO_FOLDER)/6_eco.log flow/eco_function.tcl > /dev/null
+
+# The ECO's routed layout is held to the CI gate as the base's is, under its own names in the pending list.
+.PHONY: eco-check-route
+eco-check-route:
+	python3 scripts/check_route.py $(ECO_BUILD) signoff/pending --eco

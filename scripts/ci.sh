@@ -48,6 +48,7 @@ flow_lane() {
     sleep 10
   done
   step eco-layout make eco-layout THREADS="$half"
+  step eco-route make eco-check-route
 }
 rm -f build/ci/place.done build/ci/eco-synth.done
 signoff_lane &
@@ -90,4 +91,4 @@ for name in $(awk '$1 == "FAIL" { print $2 }' build/ci/steps.txt); do
 done
 sort -k3 -n -r build/ci/steps.txt
 echo "$passed passed, $failed failed, $((SECONDS - started)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 27 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 28 ]

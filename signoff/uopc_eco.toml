@@ -18,8 +18,6 @@ gds = "$build/final/uopc.gds"
 start = "build/uopc/final/uopc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # cells that the ECO adds, each named eco by the ECO script
-  "eco*",
   # the new registers: way mask and its reset synchronizer, way disable word, replacement way and turn pointer
   "u_command.way_mask*", "u_mask_reset.*", "u_regfile.way_disable*", "u_fill.other_way*", "u_fill.turn*",
   # base gates whose only loads were the old input cones of changed registers, swept by the netlist change
@@ -37,7 +35,7 @@ except = [
   "rebuffer3073", "rebuffer31469", "rebuffer31564", "rebuffer31566", "remap29090", "remap29340", "remap29341", "remap34293",
   "remap34294",
 ]
-reason = "the ECO adds its own gates and 50 flops, which take clock leaves and scan links beside base flops, and sweeps the base gates that it leaves without a load; no base cell moves"
+reason = "the ECO adds 50 flops, which take clock leaves and scan links beside base flops, and sweeps the base gates that it leaves without a load; no base cell moves"
 
 # the ECO's own target: at most twice the 422 cells that the patch synthesizes to
 [[goal]]
