@@ -216,7 +216,8 @@ The cases worked through were a fill to a way that leaves service, accepted or w
 cycle of a hit, a way put back with its old line, the NRU bits with every way in service marked, all 12
 ways out, a stuck tag bit in a way out of service, each reset alone during the write's handshake, MBIST,
 flush, sweeps and back-to-back writes. The fixes are in the specification. The tests named are runs of the
-ECO's testbench, which the patches in ``eco/`` make from the base's.
+ECO's testbench, which the patches in ``eco/`` make from the base's. Sign-off allows 12 runs, which the
+base's runs fill, so each run adds the way-disable cases of its kind after its own.
 
 .. list-table::
    :header-rows: 1
@@ -234,27 +235,29 @@ ECO's testbench, which the patches in ``eco/`` make from the base's.
      - high
      - A reset of either domain alone keeps the mask, only both resets together clear it, and a read
        returns the mask.
-     - the reset runs with ``presetn`` alone at 40 ns while a way is out of service
+     - ``+test=resets``: ``presetn`` alone at its minimum length with a way out of service, a fill in
+       the first cycle after it
    * - R21
      - The mask's clear of the valid bits at D+1 needed the 64 set clock gates, which open only for a
        reset, flush, fill or L3 result in their set, so an idle cache kept the way's lines valid.
      - medium
      - The ``WAY_DISABLE`` write flushes the cache after loading the mask, and the flush opens every
        gate.
-     - the way-disable run with the cache idle around the write
+     - ``+test=stalls``, ``+test=invalidate`` and ``+test=revalidation``: no lookup accepted after
+       the write completes hits the way
    * - R22
      - A fill of a resident line accepted at D-2 matched the line in the departing way and wrote it,
        and the line was lost.
      - medium
      - The flush after the load removes every line. Fills after it never choose a way out of service.
-     - the way-disable runs with fills accepted around the write
+     - the same runs, with fills streaming across the write
    * - R23
      - The base testbench's control run treats 0x00C as unmapped and writes all ones there, which takes
        every way out of service in release 1.2.
      - medium
      - The ECO's testbench patch moves that case to another unmapped word. The base's testbench is
        unchanged for the base.
-     - the control run of the ECO's testbench
+     - ``+test=control``, which tests 0x00C as the register and 0x03C as unmapped
    * - R24
      - The crossings table said that the word is held stable during a core reset, although a write could
        land in the first 22 ns of one.
@@ -266,7 +269,7 @@ ECO's testbench, which the patches in ``eco/`` make from the base's.
      - low
      - The fill rules were written again: a second-rule way out of service is replaced by an invalid
        way in service or the turn pointer.
-     - the way-disable runs with one and two ways in service
+     - ``+test=control``: fills in turn with every way in service valid, past way 11
    * - R26
      - The count of flops that stay clocked (157) left out the new ones.
      - low
@@ -276,18 +279,20 @@ ECO's testbench, which the patches in ``eco/`` make from the base's.
      - With ``clk`` stopped, ``presetn`` cleared the register but not the mask.
      - low
      - Only both resets clear the mask, and ``clk`` must run while ``presetn`` is low.
-     - the reset runs
+     - ``+test=resets``: each reset alone and both together
    * - R28
      - With all 12 ways out, a fill never wrote, and a sweep waiting for its write had no start.
      - low
      - Such a fill takes both its slots and writes nothing, and waiters start as if it had written.
-     - the way-disable run with all ways out and a sweep behind a fill
+     - ``+test=control``: all 12 ways out, fills counted and not written. A sweep behind such a fill
+       is not run.
    * - R29
      - Between the end of MBIST and the ``WAY_DISABLE`` write, fills could write the faulty way and
        lookups hit it.
      - low
      - The integration procedure disables the cache around MBIST and the write.
-     - the end-to-end MBIST run
+     - ``+test=fault``: a stuck bit in way 5's second data macro, MBIST, the procedure, then a
+       workload with no wrong delivery. Without the write it fails (sign-off's fault check).
    * - R30
      - A reset of both domains clears the mask and leaves the cache enabled, so a faulty way can hit
        before software runs.
@@ -298,23 +303,23 @@ ECO's testbench, which the patches in ``eco/`` make from the base's.
      - The mask could hold test data after scan shift or a ``presetn`` released before ``clk`` ran.
      - medium
      - Both resets are applied together after scan, overlapping by at least 4 ns with ``clk`` running.
-     - the reset runs at the minimum overlap
+     - ``+test=resets``: both resets together. The 4 ns minimum overlap itself is not run.
    * - R32
      - The NRU row of the interface table sent a refill of a resident line to the turn pointer.
      - medium
      - The row and the fill rules state that a matching line keeps its way.
-     - the way-disable run that refills resident lines with a way out
+     - ``+test=random`` with random masks. A refill of a resident line is not a directed case.
    * - R33
      - A ``WAY_DISABLE`` write also takes a snapshot, which the documents did not say.
      - low
      - Stated in the register map, the specification and the integration notes.
-     - the way-disable run that reads the counters after a write
+     - ``+test=control``: the snapshot after a write
    * - R34
      - The turn pointer's move and its flops were not stated exactly.
      - low
      - It moves to the way above the one taken, from 11 to 0, and its 12 flops are clocked at every
        edge.
-     - the way-disable run with all ways in service valid
+     - ``+test=control``: the turn past way 11
    * - R35
      - A read of ``WAY_DISABLE`` that overlaps a clear by both resets can see the mask change.
      - low

@@ -148,3 +148,8 @@ from = ["u_command.status_copy", "u_command.fail_copy", "u_command.cycles_copy",
 to = ["u_regfile.apb_prdata"]
 gated_by = ["u_regfile.u_sync_core.q"]
 reason = "snapshot words change only while a snapshot command holds the APB bus or the core is in reset, and are read only while the core is seen out of reset"
+
+# the end-to-end way-disable run without its WAY_DISABLE write must deliver wrong micro-ops
+[[fault]]
+patch = "tests/faults/eco_skip_disable.patch"
+fails = "bench"
