@@ -159,7 +159,7 @@ foreach inst $new_flops {
 
 # Each unit of new flops (a synchronizer's stages stay together) enters the chain just ahead of the nearest
 # base flop of its clock that hangs on a leaf of the ungated tree and follows a flop of the same clock. The
-# unit takes that flop's clock leaf, scan enable net and scan input, so no chain gains a domain crossing.
+# unit takes that flop's scan enable net and scan input, so no chain gains a domain crossing.
 proc leaf_port {net} {
   if {$net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(p?clk)$} [$net getName] -> port]} {
     return ""
@@ -195,40 +195,28 @@ foreach inst [$block getInsts] {
   lappend hosts [list [$box xMin] [$box yMin] $port $inst]
 }
 
-# A leaf takes at most two new flops while another leaf of the clock is free, so that no branch of the tree
-# gains more than two clock pins where it can be helped.
 set stitched 0
 set taken {}
-set leaf_loads {}
 foreach unit [scan_units $scan_twins] {
   lassign $unit x y port flops
   set host ""
-  foreach limit [list 2 [llength $hosts]] {
-    set best ""
-    foreach candidate $hosts {
-      lassign $candidate host_x host_y host_port inst
-      if {$host_port ne $port || [dict exists $taken $inst]} continue
-      set leaf_name [[net_of $inst CLK] getName]
-      if {[dict exists $leaf_loads $leaf_name] && [dict get $leaf_loads $leaf_name] + [llength $flops] > $limit} continue
-      set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set host $inst
-      }
+  set best ""
+  foreach candidate $hosts {
+    lassign $candidate host_x host_y host_port inst
+    if {$host_port ne $port || [dict exists $taken $inst]} continue
+    set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set host $inst
     }
-    if {$host ne ""} break
   }
   if {$host eq ""} {
     error "no chain host of clock $port for [lmap flop $flops { $flop getName }]"
   }
   dict set taken $host 1
-  set leaf [net_of $host CLK]
-  dict incr leaf_loads [$leaf getName] [llength $flops]
   set enable [net_of $host SE]
   set source [net_of $host SI]
   foreach flop $flops {
-    [$flop findITerm CLK] disconnect
-    connect $flop CLK $leaf
     connect $flop SE $enable
     connect $flop SI $source
     set source [net_of $flop QN]
@@ -239,6 +227,71 @@ foreach unit [scan_units $scan_twins] {
 }
 global_connect
 puts "scan: $stitched new flops stitched"
+
+# Clock leaves for the new flops
+# The ungated leaves that the hosts hang on lie far from the fill's logic, up to 230 um, which broke the clock
+# slew limit. New flops within 40 um of each other share a leaf buffer of their own at their centre, fed from
+# the parent net of the nearest ungated leaf buffer of their clock, so they sit at the depth of every leaf.
+proc ungated_leaf_buffers {port} {
+  set buffers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp "^clknet_leaf_\[0-9\]+_${port}\$" [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend buffers [$driver getInst]
+    }
+  }
+  return $buffers
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_groups [dict create]
+foreach flop $scan_twins {
+  set port [clock_port [net_of $flop CLK]]
+  lassign [$flop getLocation] x y
+  set key "$port [expr {int($x / (40 * $dbu))}] [expr {int($y / (40 * $dbu))}]"
+  dict lappend leaf_groups $key $flop
+}
+set leaf_buffers 0
+dict for {key flops} $leaf_groups {
+  set port [lindex $key 0]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  set nearest ""
+  set best ""
+  foreach buffer [ungated_leaf_buffers $port] {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf buffer of clock $port"
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "eco_clock_leaf_$leaf_buffers"]
+  set leaf [odb::dbNet_create $block "eco_clock_leaf_net_$leaf_buffers"]
+  $leaf setSigType CLOCK
+  connect $buffer A [net_of $nearest A]
+  connect $buffer Y $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach flop $flops {
+    [$flop findITerm CLK] disconnect
+    connect $flop CLK $leaf
+  }
+  incr leaf_buffers
+}
+global_connect
+puts "clock: $leaf_buffers leaf buffers for the new flops"
 
 # legal places for the new cells
 hold_base_cells 1
@@ -270,6 +323,33 @@ foreach net [$block getNets] {
   incr isolated
 }
 puts "netlist change: $isolated base nets buffered ahead of their new loads"
+
+# New loads on an input port's net move behind the port's own buffer, which sign-off asks of every port.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set port_buffer ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_loads $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set port_buffer $inst
+    }
+  }
+  if {![llength $new_loads]} continue
+  if {$port_buffer eq ""} {
+    error "new loads on port [$bterm getName], which has no buffer"
+  }
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect [[$port_buffer getFirstOutput] getNet]
+  }
+  incr moved [llength $new_loads]
+}
+puts "netlist change: $moved new loads moved behind port buffers"
 detailed_placement
 check_placement
 

@@ -20,6 +20,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # the new registers: way mask and its reset synchronizer, way disable word, replacement way and turn pointer
   "u_command.way_mask*", "u_mask_reset.*", "u_regfile.way_disable*", "u_fill.other_way*", "u_fill.turn*",
+  # the leaf buffers that clock them
+  "eco_clock_leaf_*",
   # base gates whose only loads were the old input cones of changed registers, swept by the netlist change
   "_056485_", "_062857_", "_062872_", "_062995_", "_063001_", "_063015_", "_063019_", "_063499_",
   "_063511_", "_063512_", "_063525_", "_063527_", "_063538_", "_088389_", "_088412_", "_088508_",
