@@ -184,6 +184,21 @@ proc chain_source {flop} {
   return ""
 }
 
+# the item of {x y item} places nearest to x and y, the first of equals
+proc nearest {places x y} {
+  set found ""
+  set best ""
+  foreach place $places {
+    lassign $place place_x place_y item
+    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set found $item
+    }
+  }
+  return $found
+}
+
 set hosts {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] || [[$inst getMaster] findMTerm SI] eq "NULL"} continue
@@ -199,17 +214,13 @@ set stitched 0
 set taken {}
 foreach unit [scan_units $scan_twins] {
   lassign $unit x y port flops
-  set host ""
-  set best ""
+  set free_hosts {}
   foreach candidate $hosts {
     lassign $candidate host_x host_y host_port inst
     if {$host_port ne $port || [dict exists $taken $inst]} continue
-    set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set host $inst
-    }
+    lappend free_hosts [list $host_x $host_y $inst]
   }
+  set host [nearest $free_hosts $x $y]
   if {$host eq ""} {
     error "no chain host of clock $port for [lmap flop $flops { $flop getName }]"
   }
@@ -264,16 +275,7 @@ dict for {key flops} $leaf_groups {
   }
   set x [expr {$sum_x / [llength $flops]}]
   set y [expr {$sum_y / [llength $flops]}]
-  set nearest ""
-  set best ""
-  foreach buffer [ungated_leaf_buffers $port] {
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $buffer
-    }
-  }
+  set nearest [nearest [lmap buffer [ungated_leaf_buffers $port] { list {*}[$buffer getLocation] $buffer }] $x $y]
   if {$nearest eq ""} {
     error "no ungated leaf buffer of clock $port"
   }
