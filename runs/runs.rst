@@ -248,3 +248,27 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 3
      - 0
      - 51,755
+   * - :doc:`19_eco_way_disable`, functional ECO of release 1.2, the fill's choice copied by the netlist change
+     - ECO, first detailed route
+     - -642.8
+     -
+     - +13.4
+     - 183 (first route)
+     - 0
+     -
+   * - :doc:`19_eco_way_disable`, ``eco1``, whole sign-off of the ECO's layout at commit 45ca8e6
+     - sign-off, SIGNOFF FAIL (frozen, electrical, clocks, bench)
+     - +17.6
+     - 0
+     - +10.7
+     - 55 (first route), 3
+     - 0
+     - 51,828
+   * - :doc:`19_eco_way_disable`, ``eco2``, ECO at commit 126c6bd, sign-off's frozen, electrical and slack
+     - sign-off ``--only``, all three passed
+     - +20.0
+     - 0
+     - +10.9
+     - 29 (first route), 4
+     - 0
+     - 51,832
