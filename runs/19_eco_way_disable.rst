@@ -195,9 +195,22 @@ Idle power at SS rose by 0.37 mW on the first layout: 0.20 mW in the clock pins 
 swaps. With leaf buffers of their own beside the new flops and 740 swaps, the rise is 0.19 mW (0.09 and 0.08
 mW), and the idle ratio is 9.5%, within release 1.2's aim of 10%.
 
+CI
+--
+
+A clean run of commit 126c6bd from a fresh clone, with an empty home folder and 8 threads (two lanes of
+4), beside nothing else: 28 steps passed, 0 failed, 1,687 s. The new steps took eco-sources 0 s,
+eco-synth 49 s, eco-function (lock, design, bench, coverage and mutants of ``uopc_eco``) 341 s,
+eco-layout 458 s and eco-route 1 s. After the change to one search procedure (commit a924d4d), the ECO
+stage rebuilt a DEF byte-equal to commit 126c6bd's.
+
 What was not run
 ----------------
 
-The ECO's testbench and model patches were not ready when the whole sign-off run began, so that run's
-bench, coverage, mutants and gate-level items ran the base's testbench, whose control run reads 0x00C as
-unmapped and fails on release 1.2. No release run of release 1.2 was made.
+The whole sign-off run ``eco1`` ran the base's testbench, since the ECO's patches of it came later, so
+its bench, coverage, mutants and gate-level items failed on the control run only; the patched testbench
+then passed as ``eco-bench`` and ``eco-mut``, but not inside a whole run. The layout of commit 126c6bd has
+had sign-off's frozen, electrical and slack checks (``eco2``) and the own checks, but no whole run: its
+clock check, the one ``eco1`` failed, has not run again, and the views check has not run on it. No run
+with ``--record`` and no release run of release 1.2 were made, and the base was not signed off again beside
+it.
