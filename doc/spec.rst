@@ -306,7 +306,8 @@ the ``clk`` edge at which the mask loads.
      - the acknowledge rises, and the ports reopen as after a flush
 
 A lookup accepted at D or earlier may still hit a way that leaves service, and is delivered as a
-hit with the line that the way held. A fill accepted at D or earlier whose choice was registered
+hit with the line that the way held. A sweep in progress at D ends as usual, within its 70 cycles, and the
+ports then stay not ready until the flush has ended. A fill accepted at D or earlier whose choice was registered
 before D+1 may write a way that leaves service, and the flush then removes its line. After F no way
 out of service holds a valid line, and because every later fill avoids it, none is set while it is
 out. The write completes at least four ``pclk`` periods after the acknowledge rises, so the bound
@@ -326,7 +327,8 @@ behind software's back. The mask is cleared only while both domains are in reset
 power-up. A third two-flop reset synchronizer samples ``presetn`` on ``clk`` for this, and the mask
 is cleared at every ``clk`` edge at which both synchronized resets are asserted, which takes the two
 resets low together for at least 4 ns, more than four ``clk`` cycles. ``clk`` must run meanwhile
-(:ref:`spec-resets`). A read of ``WAY_DISABLE`` that overlaps such a clear may return either value.
+(:ref:`spec-resets`). A shorter overlap may leave the mask cleared or as it was, and a read of
+``WAY_DISABLE`` that overlaps such a clear may return either value.
 
 A reset of both domains therefore returns every way to service with the cache enabled, and lookups
 can hit a faulty way from the first line that a fill writes into it. Until software has written
