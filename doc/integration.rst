@@ -23,11 +23,13 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the register file. Both are active low and
 asynchronous at the pins, and either can be asserted alone. Each is synchronized inside the block
-on assertion and on release, so its clock must run while it is low. Each must stay low for its
-minimum length, 40 ns for both. ``clk`` must also run while ``presetn`` is low, and the two resets
-must overlap by at least 4 ns at power-up, because the way mask is cleared only where ``clk`` samples
-both low. The derivation and what each domain sees of the other's reset are given in
-:ref:`spec-resets`, and the port behaviour in :ref:`interface-reset`.
+on assertion and on release, so its clock must run while it is low. ``rst_n`` must stay low for at
+least 45 ``clk`` cycles and four ``pclk`` periods, and ``presetn`` for at least four ``pclk`` periods.
+``clk`` must also run while ``presetn`` is low, and to clear the way mask at power-up both resets
+must be low together for more than four ``clk`` cycles, because the mask is cleared only where ``clk``
+samples both low. At the rated clocks these are 40 ns, 40 ns and 4 ns. The derivation and what each
+domain sees of the other's reset are given in :ref:`spec-resets`, and the port behaviour in
+:ref:`interface-reset`.
 
 After scan shift, both resets are applied together before functional use, because shifting leaves
 every flop with test data, the way mask included. The arrays are not touched by shifting, but every line is invalid after the
@@ -52,10 +54,11 @@ miss the old lines. The front end must therefore not fetch code that has to see 
 invalidate has been accepted.
 
 The front end gives every address space that is live at the same time its own code-segment tag in
-``lkp_mode[11:5]``. A thread that switches address space raises ``lkp_mode_change`` on its first
-lookup in the new space, with the new space's tag. The cache then stalls every request port for
-the sweep. A change of the mapping of a live address space that keeps its tag needs a flush before
-the next lookup in that space.
+``lkp_mode[11:5]``, and threads that share a space use its tag. A thread that switches address space
+raises ``lkp_mode_change`` on its first lookup in the new space, with the new space's tag. The cache
+then stalls every request port for the sweep. A change of the mapping of a live address space that
+keeps its tag is followed by a flush, written once every fill decoded under the old mapping has been
+accepted, and before the next lookup in that space.
 
 Rename may hold ``dlv_ready`` low at any time. The hit latency bound holds only for hits during
 whose flight it stays high.

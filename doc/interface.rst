@@ -324,7 +324,8 @@ acceptance E0 of the lookup that starts a sweep.
      - Never accepted at one edge. A lookup accepted at Ef+1 or Ef+2 sees the arrays as before the
        fill. No lookup is accepted at Ef+3. A lookup accepted at Ef+4 or later sees the fill's line,
        unless a later operation removed it. The fill's way choice sees the NRU and valid bits left
-       by every lookup accepted before it and by none accepted after it.
+       by every lookup accepted before it and by none accepted after it. A fill that is accepted
+       but not written holds no slot and no ready low after its acceptance edge.
    * - lookup and invalidate
      - Never accepted at one edge, and no lookup is accepted at Ei+1. A lookup accepted before Ei
        may still hit a line that the invalidate removes. Every lookup accepted after Ei misses every

@@ -60,8 +60,8 @@ Register map
      - ``MBIST_CYCLES``
      - read, snapshot
      - 0
-     - [31:0] ``clk`` cycles from the start command's arrival in ``clk`` to ``done``, the count so
-       far while MBIST runs
+     - [31:0] ``clk`` cycles from the edge at which the core takes the start command to ``done``,
+       the count so far while MBIST runs
    * - 0x020
      - ``LOOKUPS``
      - read, snapshot
@@ -93,8 +93,8 @@ Register map
      - 0
      - ways found with bad parity by lookups, invalidates and sweeps
 
-Bits not listed read as zero and are ignored on writes. The counters are 32 bits wide, wrap, and
-are cleared only by the core reset.
+Bits not listed read as zero and are ignored on writes, except in ``CMD``, where every strobed bit
+counts. The counters are 32 bits wide, wrap, and are cleared only by the core reset.
 
 .. list-table:: Fields
    :header-rows: 1
@@ -111,7 +111,8 @@ are cleared only by the core reset.
      - the core is in reset, synchronized into ``pclk``
    * - ``STATUS.enable_seen``
      - [1]
-     - the enable as the ``clk`` domain holds it, synchronized back into ``pclk``
+     - the enable as the ``clk`` domain holds it, synchronized back into ``pclk``, and 1 while the
+       core is in reset
    * - ``WAY_DISABLE.way_out``
      - [11:0]
      - bit w at 1 takes way w out of service (:ref:`spec-way-disable`). Reads return the way mask
@@ -203,7 +204,8 @@ A command is done at these points.
    * - ``flush``
      - every valid bit is clear (:ref:`spec-flush`)
    * - ``mbist_start``
-     - MBIST has started, or at once when it is already running
+     - MBIST has started, or at once when it is already running, and the running MBIST goes on
+       unchanged
    * - ``snapshot``
      - the snapshot registers hold the new copy
    * - way disable

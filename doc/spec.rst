@@ -173,6 +173,7 @@ the lookup's result.
 On a hit the way's NRU bit is set. Setting a bit that would leave all 12 bits of a set at one
 clears the other 11 instead. When a hit and a fill write set bits in the same set at the same edge,
 both bits are set, and if all 12 would then be at one, only the bits set at that edge remain.
+A way cleared by an invalidate, a sweep or a parity check keeps its NRU bit.
 
 .. _spec-fill:
 
@@ -326,9 +327,9 @@ A reset of either domain alone keeps the mask, so that it never returns a faulty
 behind software's back. The mask is cleared only while both domains are in reset at once, as at
 power-up. A third two-flop reset synchronizer samples ``presetn`` on ``clk`` for this, and the mask
 is cleared at every ``clk`` edge at which both synchronized resets are asserted, which takes the two
-resets low together for at least 4 ns, more than four ``clk`` cycles. ``clk`` must run meanwhile
-(:ref:`spec-resets`). A shorter overlap may leave the mask cleared or as it was, and a read of
-``WAY_DISABLE`` that overlaps such a clear may return either value.
+resets low together for more than four ``clk`` cycles (4 ns at the rated clock). ``clk`` must run
+meanwhile (:ref:`spec-resets`). A shorter overlap may leave the mask cleared or as it was, and a
+read of ``WAY_DISABLE`` that overlaps such a clear may return either value.
 
 A reset of both domains therefore returns every way to service with the cache enabled, and lookups
 can hit a faulty way from the first line that a fill writes into it. Until software has written
@@ -351,14 +352,15 @@ Address spaces
 The cache compares linear addresses and the mode but not the thread. The code-segment tag
 (``mode[11:5]``) is what keeps address spaces apart. The front end and decoders keep these rules:
 
-* The address spaces live at the same time, one per thread, carry different code-segment tags in
-  lookups and fills.
+* Address spaces that are live at the same time carry different code-segment tags in lookups and
+  fills, and threads that share a space use its tag.
 * A thread's switch to another address space is signalled by ``lkp_mode_change`` on its first
   lookup in the new space, with the new space's tag, which differs from the tag it replaces.
 * A fill carries the mode of the bytes it was decoded from. No fill decoded in an address space is
   offered after the lookup that switches its thread away from that space has been accepted.
-* A change of the mapping of a live address space that keeps its tag is followed by a flush before
-  any lookup in that space.
+* A change of the mapping of a live address space that keeps its tag is followed by a flush,
+  written once every fill decoded under the old mapping has been accepted, and before any lookup in
+  that space.
 
 The sweep that a switch starts removes every line whose mode differs from the new one, including
 the other thread's lines. Lines of two live spaces cannot match each other's lookups because
@@ -570,12 +572,14 @@ stated in :ref:`interface-latency`.
 Revalidation cycle count
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let E0 be the strobe's acceptance. The strobe lookup takes the slot at E1, and the sweep can read
-set 0 at E2 at the earliest. A fill accepted before the strobe writes at most three cycles after it
-(a fill accepted at E-1 writes at E3), and the sweep's first read then waits until E4. With one set
-per cycle, set 63 is read at E67 at the latest and its clear is registered at E69. The last clear
-therefore comes at most 69 cycles after the strobe's acceptance, against the limit of 70. The
-request ports are ready again from the cycle after the edge of the last clear.
+Let E0 be the strobe's acceptance. The strobe lookup takes the slot at E1. The sweep reads set 0 at
+E2, or at the edge after the write of a fill in progress, whichever is later. A fill accepted before
+the strobe writes at most three cycles after it (a fill accepted at E-1 writes at E3), and the
+sweep's first read then waits until E4. With one set per cycle, set 63 is read at E67 at the latest
+and its clear is registered at E69. The last clear therefore comes at most 69 cycles after the
+strobe's acceptance, against the limit of 70. The request ports are ready again from the cycle
+after the edge of the last clear, so a request is first accepted at E68, at E69 behind a fill
+accepted at E-2 and at E70 behind one accepted at E-1.
 
 .. _spec-mbist:
 
@@ -648,8 +652,8 @@ enable is active within four cycles after a select change.
 Cycle count
 ~~~~~~~~~~~
 
-Each background takes 10 operations on each of 64 words. Counted from the start command's arrival
-in ``clk`` to ``done``, the run takes
+Each background takes 10 operations on each of 64 words. Counted from the edge at which the core
+takes the start command to ``done``, the run takes
 
    N = 1 + 2 + W + 4 + 2 x 10 x 64 + 4 + 4 = W + 1,295
 
@@ -927,14 +931,14 @@ where ``clk`` samples both resets low (:ref:`spec-way-disable`).
      - Clears
      - The other domain sees
    * - ``rst_n``
-     - 40 ns (45 ``clk`` cycles, four ``pclk`` periods)
+     - 45 ``clk`` cycles and four ``pclk`` periods (40 ns at the rated clocks)
      - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
        state, counters and snapshot registers. The arrays keep their content, but every line is
        invalid. The way mask keeps its value.
      - ``STATUS.core_reset`` at 1. A ``CMD`` or ``WAY_DISABLE`` write ends with ``pslverr`` and
        has no effect, and one in progress when the reset is seen ends with ``pslverr``.
    * - ``presetn``
-     - four ``pclk`` cycles (40 ns)
+     - four ``pclk`` periods (40 ns at the rated clock)
      - ``CTRL`` to its reset value, the pending command handshake
      - the enable returns to 1. The way mask keeps its value. A command the core has taken runs
        to its end without an acknowledge, and a running MBIST goes on.
