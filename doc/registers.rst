@@ -220,7 +220,11 @@ taken until the register file has lowered it once.
 A register file reset lowers the request and abandons the write. The core still carries out a
 command it has already taken, but it does not acknowledge a command whose request fell before the
 command was done. The next request is therefore taken as a new command. A running MBIST goes on,
-and ``CTRL.enable`` returns to 1. The way mask, and so ``WAY_DISABLE``, keeps its value.
+and ``CTRL.enable`` returns to 1. The command code and the way disable word keep their values, so
+a command that the core takes after the reset has lowered the request is carried out as it was
+written. After a register file reset abandons a ``WAY_DISABLE`` write, the way mask holds its old
+value, or the written one when the core had already taken the write. An abandoned ``CMD`` write is
+carried out as written or not at all.
 
 Snapshot
 --------

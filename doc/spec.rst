@@ -191,9 +191,9 @@ chosen in this order:
 When a way is out of service (:ref:`spec-way-disable`) and the second rule gives it, the fill takes
 the lowest-numbered invalid way in service instead, and with none, the ways in service in turn. The
 turn goes to the first way in service at or above the turn pointer, else to the lowest-numbered way
-in service. The pointer then moves to the way numbered one above the way taken, from way 11 to way 0.
-There is one pointer for the cache, 12 flops clocked at every edge, and the core reset sets it to
-way 0. A fill whose first or third rule gives a way out of service writes nothing. That can happen
+in service. The pointer then moves to the way numbered one above the way taken, from way 11 to way 0,
+at the fill's write. There is one pointer for the cache, 12 flops clocked at every edge, and the core
+reset sets it to way 0. A fill whose first or third rule gives a way out of service writes nothing. That can happen
 only before the flush of the ``WAY_DISABLE`` write that took the way out, and the flush would remove
 the line in any case.
 
@@ -513,7 +513,9 @@ The scheduler grants the array slot under these rules.
 * If ``fill_valid`` is high in the cycle in which an invalidate is accepted, the next fill accepted
   is accepted but not written, because it may hold bytes older than the write that caused the
   invalidate. Such a fill reads and writes nothing. The decoders offer no line decoded from older
-  bytes after that cycle.
+  bytes after that cycle. A core reset keeps the drop while ``fill_valid`` stays high, so the fill
+  still on offer after the reset is accepted but not written. In reset, the drop is cleared at an
+  edge at which ``fill_valid`` is low.
 * The sweep's first read waits for the write of any fill in progress.
 * Results are delivered in the order in which the lookups were accepted, one for each lookup.
 
@@ -934,12 +936,14 @@ where ``clk`` samples both resets low (:ref:`spec-way-disable`).
      - 45 ``clk`` cycles and four ``pclk`` periods (40 ns at the rated clocks)
      - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
        state, counters and snapshot registers. The arrays keep their content, but every line is
-       invalid. The way mask keeps its value.
+       invalid. The way mask keeps its value, and the drop of the next fill survives while
+       ``fill_valid`` stays high (:ref:`spec-ordering`).
      - ``STATUS.core_reset`` at 1. A ``CMD`` or ``WAY_DISABLE`` write ends with ``pslverr`` and
        has no effect, and one in progress when the reset is seen ends with ``pslverr``.
    * - ``presetn``
      - four ``pclk`` periods (40 ns at the rated clock)
-     - ``CTRL`` to its reset value, the pending command handshake
+     - ``CTRL`` to its reset value, the pending command handshake. The command code and the way
+       disable word keep their values.
      - the enable returns to 1. The way mask keeps its value. A command the core has taken runs
        to its end without an acknowledge, and a running MBIST goes on.
 
@@ -1038,11 +1042,11 @@ The sign-off size setting of 94,000 cells is a ceiling, twice the corrected plan
 settings alone move the count by half. It is not a target.
 
 Release 1.2 adds the way disable as a functional ECO on the routed layout of the frozen RTL. Its patched
-RTL adds 50 registers (the way mask and its reset synchronizer, the way disable word, the replacement way
-and the turn pointer). Set against the base's routed netlist, the patched netlist brings 422 cells that the
-base lacks, the registers included, and leaves 97 base gates without a load. The ECO may therefore add at most
-844 cells, twice what the patch synthesizes to, with room for the buffers and repair that place and route
-add.
+RTL adds 51 registers (the way mask and its reset synchronizer, the way disable word, the replacement way,
+the turn pointer and the flag that moves it). Set against the base's routed netlist, the patched netlist
+brings 489 cells that the base lacks, the registers included, and leaves 106 base gates without a load. The
+ECO may therefore add at most 978 cells, twice what the patch synthesizes to, with room for the buffers and
+repair that place and route add.
 
 .. _spec-die:
 

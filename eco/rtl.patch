@@ -1,6 +1,6 @@
-diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
+diff -ru a/rtl/uopc.sv c/rtl/uopc.sv
 --- a/rtl/uopc.sv
-+++ b/rtl/uopc.sv
++++ c/rtl/uopc.sv
 @@ -145,6 +145,7 @@
    logic [3:0] fill_stage;
    logic [SET_BITS-1:0] fill_set;
@@ -91,9 +91,9 @@ diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
      .clear_all(clear_all),
      .read_valid(read_valid),
      .result_nru(result_nru)
-diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
+diff -ru a/rtl/uopc_command.sv c/rtl/uopc_command.sv
 --- a/rtl/uopc_command.sv
-+++ b/rtl/uopc_command.sv
++++ c/rtl/uopc_command.sv
 @@ -3,6 +3,7 @@
  (
    input  logic clk,
@@ -170,9 +170,9 @@ diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
    // event counters
    // the parity count comes from the L3 popcount late in the cycle, so it is registered before the add
    always_ff @(posedge clk) begin
-diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
+diff -ru a/rtl/uopc_fill.sv c/rtl/uopc_fill.sv
 --- a/rtl/uopc_fill.sv
-+++ b/rtl/uopc_fill.sv
++++ c/rtl/uopc_fill.sv
 @@ -17,9 +17,11 @@
    input  logic [WAYS-1:0] parity_good,
    input  logic [WAYS-1:0] read_valid,
@@ -185,7 +185,7 @@ diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
    output logic [DATA_BITS-1:0] data0_wdata,
    output logic [DATA_BITS-1:0] data1_wdata,
    output logic [TAGW_BITS-1:0] tag_wdata,
-@@ -40,6 +42,15 @@
+@@ -40,6 +42,16 @@
    logic [WAYS-1:0] same_line;
    logic [WAYS-1:0] candidates;
    logic [WAYS-1:0] choice;
@@ -197,11 +197,12 @@ diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
 +  logic [WAYS-1:0] turn_way;
 +  logic [WAYS-1:0] turn;
 +  logic [WAYS-1:0] other_way;
++  logic turn_taken;
 +  logic take_other;
  
    // fill buffer
    uopc_clock_gate u_buffer_gate (
-@@ -83,6 +94,46 @@
+@@ -83,6 +95,53 @@
      end
    end
  
@@ -233,12 +234,19 @@ diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
 +    end
 +  end
 +
-+  // the turn pointer moves past each way that it gives
++  // The turn pointer moves past each way that it gives, at the write, since the choice's late path leaves no
++  // room for it at the read.
++  always_ff @(posedge clk) begin
++    if (fill_stage[2]) begin
++      turn_taken <= take_other && !(|free_ways);
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      turn <= WAYS'(1);
-+    end else if (fill_stage[2] && take_other && !(|free_ways) && (|turn_way)) begin
-+      turn <= {turn_way[WAYS-2:0], turn_way[WAYS-1]};
++    end else if (fill_stage[3] && turn_taken && (|other_way)) begin
++      turn <= {other_way[WAYS-2:0], other_way[WAYS-1]};
 +    end
 +  end
 +
@@ -248,9 +256,9 @@ diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
    // words written to the chosen way
    assign end_offset = LOW_BITS'(buffer_addr[OFFSET_BITS-1:0]) + LOW_BITS'(buffer_len[3:0]) + LOW_BITS'(buffer_len[7:4]) + LOW_BITS'(buffer_len[11:8]) + LOW_BITS'(buffer_len[15:12]) + LOW_BITS'(buffer_len[19:16]) + LOW_BITS'(buffer_len[23:20]);
    assign crossing = end_offset > LOW_BITS'(32);
-diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
+diff -ru a/rtl/uopc_regfile.sv c/rtl/uopc_regfile.sv
 --- a/rtl/uopc_regfile.sv
-+++ b/rtl/uopc_regfile.sv
++++ c/rtl/uopc_regfile.sv
 @@ -1,4 +1,6 @@
 -module uopc_regfile (
 +module uopc_regfile
@@ -314,25 +322,22 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
      if (select_snapshot && core_seen) begin
        read_data = snapshot_word;
      end
-@@ -123,6 +136,7 @@
+@@ -119,7 +132,6 @@
+       pending <= 1'b0;
+       ready <= 1'b0;
+       request <= 1'b0;
+-      command <= '0;
        apb_prdata <= '0;
        apb_pslverr <= 1'b0;
        enable_pclk <= 1'b1;
-+      way_disable <= '0;
-     end else begin
-       if (apb_psel && apb_penable && ready) begin
-         active <= 1'b0;
-@@ -138,9 +152,16 @@
+@@ -137,10 +149,12 @@
+         if (command_write && command_valid && core_seen) begin
            pending <= 1'b1;
            request <= 1'b1;
-           command <= strobed[2:1];
+-          command <= strobed[2:1];
 +        end else if (way_disable_write && core_seen) begin
-+          // unstrobed bytes keep the mask in force
 +          pending <= 1'b1;
 +          request <= 1'b1;
-+          command <= 2'd3;
-+          way_disable[7:0] <= apb_pstrb[0] ? apb_pwdata[7:0] : way_mask[7:0];
-+          way_disable[WAYS-1:8] <= apb_pstrb[1] ? apb_pwdata[WAYS-1:8] : way_mask[WAYS-1:8];
          end else begin
            ready <= 1'b1;
 -          apb_pslverr <= !legal || (command_write && !core_seen);
@@ -340,3 +345,45 @@ diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
          end
        end
        // four-phase handshake, given up with an error once the core is seen in reset
+@@ -161,6 +175,20 @@
+     end
+   end
+ 
++  // The command code and the way disable word keep their values through a reset, because the core can still
++  // take a request for a few clk cycles after a register-file reset has lowered it, and must then read that
++  // write's values.
++  always_ff @(posedge pclk) begin
++    if (!rst && start && command_write && command_valid && core_seen) begin
++      command <= strobed[2:1];
++    end else if (!rst && start && way_disable_write && core_seen) begin
++      // unstrobed bytes keep the mask in force
++      command <= 2'd3;
++      way_disable[7:0] <= apb_pstrb[0] ? apb_pwdata[7:0] : way_mask[7:0];
++      way_disable[WAYS-1:8] <= apb_pstrb[1] ? apb_pwdata[WAYS-1:8] : way_mask[WAYS-1:8];
++    end
++  end
++
+   assign apb_pready = ready & ready_gate;
+ 
+ endmodule
+diff -ru a/rtl/uopc_scheduler.sv c/rtl/uopc_scheduler.sv
+--- a/rtl/uopc_scheduler.sv
++++ c/rtl/uopc_scheduler.sv
+@@ -108,13 +108,12 @@
+     end
+   end
+ 
+-  // a fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped
++  // A fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped. A core
++  // reset keeps the drop while that fill stays on offer, because the decoders can hold it through the reset.
+   always_ff @(posedge clk) begin
+-    if (rst) begin
+-      fill_drop <= 1'b0;
+-    end else if (invalidate_accept && fill_valid) begin
++    if (invalidate_accept && fill_valid) begin
+       fill_drop <= 1'b1;
+-    end else if (fill_accept) begin
++    end else if (fill_accept || (rst && !fill_valid)) begin
+       fill_drop <= 1'b0;
+     end
+   end

@@ -415,6 +415,15 @@ for {set round 0} {$round < 5} {incr round} {
   if {!$swapped_now} break
 }
 puts "function eco: $vt_swaps cells on negative paths swapped to SLVT"
+
+# The first repair stops at the worst endpoint, and while that is a base path that it may not size, new cells on
+# paths behind it stay as they are. The swaps clear the base paths, so the new cells get a second repair.
+hold_base_cells 1
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin 0
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 check_placement
 destroy_changed_wires $states $nets "timing repair"

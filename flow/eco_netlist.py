@@ -94,6 +94,26 @@ def kept_cones(base_cells, driver, patterns):
     return roots, cells, leaves
 
 
+# Synthesis names a register after its signal and its cell type. A register whose reset the patch changes keeps
+# its signal but can get another type, so it is paired with the one register of the base that has its signal.
+def paired_names(base_cells, patched_registers):
+    def signal(name):
+        return name.split("$_")[0]
+
+    base_registers = {}
+    for name, (master, _) in base_cells.items():
+        if is_register(master) and "$_" in name:
+            base_registers.setdefault(signal(name), []).append(name)
+    paired = {}
+    for name in patched_registers:
+        if name in base_cells:
+            continue
+        candidates = [base for base in base_registers.get(signal(name), []) if base not in patched_registers]
+        if len(candidates) == 1:
+            paired[name] = candidates[0]
+    return paired
+
+
 def escape(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
 
@@ -128,10 +148,12 @@ def main(base_path, patched_path, out_path, *kept_patterns):
         return escape("eco_" + plain)
 
     # register outputs of the patched netlist, by register name
+    patched_registers = {name for _, master, name, _ in instances(patched) if is_register(master)}
+    paired = paired_names(base_cells, patched_registers)
     output_net = {}
     for _, master, name, pins in instances(patched):
         if is_register(master):
-            output_net[name] = pins.get("QN", pins.get("Q"))
+            output_net[paired.get(name, name)] = pins.get("QN", pins.get("Q"))
 
     inverters = []
 
@@ -170,6 +192,7 @@ def main(base_path, patched_path, out_path, *kept_patterns):
         last = match.end()
         connections = {pin: net_name(net) for pin, net in pins.items()}
         if is_register(master) or is_macro(master):
+            name = paired.get(name, name)
             cell_name = escape(name)
             if name in scan and master.startswith("DFF"):
                 master = scan[name][0]
@@ -228,7 +251,8 @@ def main(base_path, patched_path, out_path, *kept_patterns):
     head = head[:first_cell] + "".join(wires) + head[first_cell:]
     open(out_path, "w").write(head + tail)
     print(f"scan flops {swapped}, registers left as synthesized {kept}, lockups {len(lockups) - len(kept_cells)}, "
-          f"inverted links {len(inverters)}, kept cone cells {len(kept_cells)} for {len(kept_roots)} registers")
+          f"inverted links {len(inverters)}, kept cone cells {len(kept_cells)} for {len(kept_roots)} registers, "
+          f"registers paired by signal {len(paired)}: {', '.join(f'{new} as {old}' for new, old in paired.items())}")
 
 
 if __name__ == "__main__":

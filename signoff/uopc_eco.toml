@@ -23,26 +23,27 @@ except = [
   # the leaf buffers that clock them
   "eco_clock_leaf_*",
   # base gates whose only loads were the old input cones of changed registers, swept by the netlist change
-  "_056485_", "_062857_", "_062872_", "_062995_", "_063001_", "_063015_", "_063019_", "_063499_",
-  "_063511_", "_063512_", "_063525_", "_063527_", "_063538_", "_088389_", "_088412_", "_088508_",
-  "_088525_", "_088526_", "_088539_", "_090654_", "_090689_", "_090690_", "_090694_", "hold42256",
-  "rebuffer15835", "rebuffer15836", "rebuffer15838", "rebuffer18109", "rebuffer18114", "rebuffer20532", "rebuffer20535", "rebuffer20559",
-  "rebuffer20560", "rebuffer20562", "rebuffer20563", "rebuffer26012", "rebuffer26059", "rebuffer26094", "rebuffer26095", "rebuffer28369",
-  "rebuffer2852", "rebuffer2853", "rebuffer2855", "rebuffer2856", "rebuffer2857", "rebuffer2859", "rebuffer2861", "rebuffer2863",
-  "rebuffer2864", "rebuffer2866", "rebuffer2867", "rebuffer2870", "rebuffer2871", "rebuffer2872", "rebuffer2875", "rebuffer2877",
-  "rebuffer2880", "rebuffer2881", "rebuffer2882", "rebuffer2883", "rebuffer2884", "rebuffer2885", "rebuffer2891", "rebuffer2892",
-  "rebuffer2893", "rebuffer2894", "rebuffer2896", "rebuffer2897", "rebuffer2899", "rebuffer2900", "rebuffer2902", "rebuffer2903",
-  "rebuffer2906", "rebuffer2911", "rebuffer2912", "rebuffer2915", "rebuffer2917", "rebuffer2919", "rebuffer2921", "rebuffer2922",
-  "rebuffer2926", "rebuffer2927", "rebuffer2928", "rebuffer2936", "rebuffer2937", "rebuffer2938", "rebuffer2939", "rebuffer2944",
-  "rebuffer3073", "rebuffer31469", "rebuffer31564", "rebuffer31566", "remap29090", "remap29340", "remap29341", "remap34293",
-  "remap34294",
+  "_056485_", "_062857_", "_062872_", "_063499_", "_063511_", "_063512_", "_063525_", "_063527_",
+  "_063538_", "_063539_", "_085935_", "_085947_", "_086681_", "_086683_", "_086699_", "_086715_",
+  "_087927_", "_087928_", "_087938_", "_087951_", "_088677_", "_088693_", "_088704_", "_088881_",
+  "_090654_", "_090786_", "_090788_", "_090789_", "_090790_", "hold42256", "rebuffer15835", "rebuffer15836",
+  "rebuffer15838", "rebuffer18109", "rebuffer18114", "rebuffer20532", "rebuffer20534", "rebuffer20535", "rebuffer20559", "rebuffer20560",
+  "rebuffer20562", "rebuffer20563", "rebuffer26012", "rebuffer26059", "rebuffer26094", "rebuffer26095", "rebuffer28369", "rebuffer2852",
+  "rebuffer2853", "rebuffer2856", "rebuffer2857", "rebuffer2859", "rebuffer2861", "rebuffer2862", "rebuffer2863", "rebuffer2864",
+  "rebuffer2866", "rebuffer2867", "rebuffer2871", "rebuffer2872", "rebuffer2875", "rebuffer2877", "rebuffer2880", "rebuffer2881",
+  "rebuffer2882", "rebuffer2883", "rebuffer2884", "rebuffer2885", "rebuffer2889", "rebuffer2891", "rebuffer2892", "rebuffer2893",
+  "rebuffer2894", "rebuffer2896", "rebuffer2897", "rebuffer2899", "rebuffer2900", "rebuffer2902", "rebuffer2903", "rebuffer2906",
+  "rebuffer2911", "rebuffer2912", "rebuffer2915", "rebuffer2917", "rebuffer2919", "rebuffer2921", "rebuffer2922", "rebuffer2926",
+  "rebuffer2927", "rebuffer2928", "rebuffer2936", "rebuffer2937", "rebuffer2938", "rebuffer2939", "rebuffer2941", "rebuffer2944",
+  "rebuffer3073", "rebuffer31469", "rebuffer31564", "rebuffer31566", "remap29340", "remap29341", "remap33275", "remap34014",
+  "remap34293", "remap34294",
 ]
-reason = "the ECO adds 50 flops, which take clock leaves and scan links beside base flops, and sweeps the base gates that it leaves without a load; no base cell moves"
+reason = "the ECO adds 51 flops, which take clock leaves and scan links beside base flops, and sweeps the base gates that it leaves without a load; no base cell moves"
 
-# the ECO's own target: at most twice the 422 cells that the patch synthesizes to
+# the ECO's own target: at most twice the 489 cells that the patch synthesizes to
 [[goal]]
 figure = "cells_added"
-max = 844
+max = 978
 
 [power]
 from_ns = "workload_from_ns"
