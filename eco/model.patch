@@ -26,16 +26,41 @@
        core_reset();
      endfunction
  
-@@ -184,6 +196,8 @@
+@@ -175,6 +187,7 @@
+       stuck_value = value;
+     endfunction
+ 
++    // an armed fill drop is kept, see reset_edge
+     function void core_reset();
+       for (int s = 0; s < SETS; s++) begin
+         valid[s] = '0;
+@@ -182,8 +195,9 @@
+         uncertain[s] = '0;
+         window_written[s] = '0;
        end
-       drop_next_fill = 0;
+-      drop_next_fill = 0;
        flush_window = 0;
 +      turn = 0;
 +      turn_uncertain = 0;
        lookups = 0;
        hits = 0;
        fills = 0;
-@@ -225,6 +239,25 @@
+@@ -198,6 +212,14 @@
+       exclusive_dropped = 0;
+     endfunction
+ 
++    // A core reset keeps an armed drop while fill_valid stays high, so the fill still on offer after
++    // the reset is accepted but not written. An edge in reset with fill_valid low clears it.
++    function void reset_edge(bit fill_offered);
++      if (!fill_offered) begin
++        drop_next_fill = 0;
++      end
++    endfunction
++
+     // flush and MBIST end
+     function void clear_lines();
+       for (int s = 0; s < SETS; s++) begin
+@@ -225,6 +247,25 @@
          window_written[s] = '0;
        end
        flush_window = 0;
@@ -61,7 +86,7 @@
      endfunction
  
      function void resolve(int set_index, int way, bit present);
-@@ -334,37 +367,97 @@
+@@ -334,37 +375,97 @@
        expected.push_back(entry);
      endfunction
  
@@ -123,13 +148,13 @@
 -            operation.way = w;
 +          if (!mask[w]) begin
 +            way = w;
-           end
-         end
++          end
++        end
 +        for (int w = WAYS - 1; w >= turn; w--) begin
 +          if (!mask[w]) begin
 +            way = w;
-+          end
-+        end
+           end
+         end
 +        return way;
        end
 -      if (operation.way < 0) begin
@@ -173,7 +198,7 @@
        end
      endfunction
  
-@@ -373,6 +466,9 @@
+@@ -373,6 +474,9 @@
        int w = operation.way;
        logic [DATA_BITS-1:0] data1;
        logic [TAGW_BITS-1:0] tag = tag_word(operation.fill.addr, operation.fill.mode, operation.fill.len);

@@ -8,7 +8,15 @@
    localparam logic [11:0] REG_MBIST_STATUS = 12'h010;
    localparam logic [11:0] REG_MBIST_FAIL_LO = 12'h014;
    localparam logic [11:0] REG_MBIST_FAIL_HI = 12'h018;
-@@ -237,6 +238,12 @@
+@@ -34,6 +35,7 @@
+   real clk_high_ns = 0.450;
+   real pclk_phase_ns = 3.217;
+   real core_reset_ns = 40.545;
++  real clk_phase_ns = 0.451;
+   real apb_reset_ns = 40.0;
+   logic clk = 1'b0;
+   logic pclk = 1'b0;
+@@ -237,6 +239,12 @@
    bit command_hold = 0;
    bit command_release = 0;
  
@@ -21,7 +29,27 @@
    // APB
    event apb_setup_event;
    realtime apb_setup_time = 0;
-@@ -794,6 +801,11 @@
+@@ -474,6 +482,7 @@
+     end
+     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+     clk_low_ns = period_ns - clk_high_ns;
++    clk_phase_ns = clk_low_ns;
+     core_reset_ns = 45.0 * period_ns;
+     if (core_reset_ns < 40.0) begin
+       core_reset_ns = 40.0;
+@@ -523,6 +532,11 @@
+     return (!presetn && apb_low_edges() >= 2) || (presetn && apb_high_edges() < 3);
+   endfunction
+ 
++  // edges A+2 to R+1, at which the synchronized core reset is asserted
++  function automatic bit core_reset_edge();
++    return (!rst_n && core_low_edges() >= 2) || (rst_n && core_high_edges() < 2);
++  endfunction
++
+   // free to take a fill or invalidate at once: no operation in progress, no sweep, command or reset
+   function automatic bit cache_free(longint at);
+     return rst_n && core_high_edges() >= 3 && !sweep_active && !command_hold && !mbist_watch
+@@ -794,12 +808,20 @@
        invalidate_offer_edge = -1;
      end
  
@@ -33,7 +61,16 @@
      model.step(upcoming, lookup_go, lookup_current.request, lookup_current.id,
                 fill_go, fill_current.request, fill_pending || fill_go,
                 invalidate_go, invalidate_current.addr);
-@@ -851,6 +863,23 @@
+     while (model.problems.size() > 0) begin
+       fail(model.problems.pop_front());
+     end
++    if (core_reset_edge()) begin
++      model.reset_edge(fill_pending);
++    end
+ 
+     outstanding = model.expected.size();
+     foreach (model.operations[i]) begin
+@@ -851,6 +873,23 @@
      end
    end
  
@@ -57,7 +94,7 @@
    // watchdog
    initial begin
      #1;
-@@ -1033,6 +1062,10 @@
+@@ -1033,6 +1072,10 @@
              fail($sformatf("APB transfer at %h completed with unknown pslverr or prdata", apb_request_addr));
            end
            @(posedge pclk);
@@ -68,7 +105,7 @@
            #1.0;
          end
          apb_psel = 1'b0;
-@@ -1049,7 +1082,7 @@
+@@ -1049,7 +1092,7 @@
    task automatic apb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb,
                                output logic [31:0] rdata, output bit slverr, output bit aborted,
                                output int waits);
@@ -77,7 +114,16 @@
      if (holds) begin
        command_release = 0;
        command_hold = 1;
-@@ -1701,7 +1734,7 @@
+@@ -1242,7 +1285,7 @@
+   endfunction
+ 
+   task automatic core_reset_pulse(real length_ns);
+-    real delay = away_from_edges(0.0, period_ns, clk_low_ns, clk_high_ns);
++    real delay = away_from_edges(0.0, period_ns, clk_phase_ns, clk_high_ns);
+     #(delay);
+     rst_n = 1'b0;
+     #(length_ns);
+@@ -1701,7 +1744,7 @@
      logic [31:0] data;
      bit slverr;
      bit aborted;
@@ -86,7 +132,7 @@
      logic [31:0] bad_commands [6] = '{32'h0, 32'h3, 32'h6, 32'h7, 32'h8, 32'h104};
      logic [11:0] read_only [3] = '{REG_STATUS, REG_MBIST_STATUS, REG_LOOKUPS};
      logic [MODE_BITS-1:0] mode = random_mode();
-@@ -2521,6 +2554,827 @@
+@@ -2521,6 +2564,1048 @@
      resets_both();
    endtask
  
@@ -97,6 +143,9 @@
 +  int way_after_fills = 0;
 +  int way_error_cases = 0;
 +  int way_aborted_cases = 0;
++  int abandoned_cases = 0;
++  int abandoned_marches = 0;
++  int abandoned_masks = 0;
 +
 +  function automatic logic [ADDR_BITS-1:0] way_addr(int set_index, int index);
 +    return window_addr(way_tag + TAG_BITS'(index), set_index, 0);
@@ -115,7 +164,7 @@
 +  typedef enum int {
 +    STEP_FILL, STEP_EXPECT, STEP_MASK, STEP_REGISTER, STEP_SNAPSHOT, STEP_COUNTERS, STEP_FLUSH, STEP_TURNS,
 +    STEP_RACE, STEP_MBIST, STEP_CORE_FIRST, STEP_CORE_REFUSED, STEP_APB_ALONE, STEP_BOTH, STEP_CORE_WRITE,
-+    STEP_APB_WRITE, STEP_RANDOM, STEP_REPAIR, STEP_TRAFFIC
++    STEP_APB_WRITE, STEP_RANDOM, STEP_REPAIR, STEP_TRAFFIC, STEP_DROP, STEP_CLOCK, STEP_ABANDON
 +  } step_kind_t;
 +
 +  // count -1 stands for one line more than the ways in service, total -2 for the ways in service
@@ -648,6 +697,199 @@
 +                            "line after a register-file reset during a WAY_DISABLE write"));
 +  endtask
 +
++  // A refill is offered with the invalidate of its window, and a core reset is first sampled at the
++  // invalidate's acceptance edge plus lag. The refill waits through the reset and is accepted at R+3
++  // but not written. Withdrawn in the reset and offered again, it is written.
++  task automatic drop_reset(int set_index, int lag, bit withdraw);
++    logic [ADDR_BITS-1:0] addr = window_addr(way_tag + TAG_BITS'(80 + lag), set_index, 4);
++    fill_request_t line = make_line(addr, way_mode, 4, 4'b1101);
++    fill_request_t refill = make_line(addr, way_mode, 5, 5'b10110);
++    longint offered;
++    longint released;
++    int fill_id;
++    int invalidate_id;
++    string what = $sformatf("refill on offer at an invalidate, core reset first sampled at Ei+%0d", lag);
++    if (withdraw) begin
++      what = {what, ", refill withdrawn in the reset"};
++    end
++    fill_and_settle(line);
++    expect_probe(lookup_of(addr, way_mode), 1, {what, ", line before"});
++    drain();
++    offered = edge_now + 3;
++    fill_id = send_fill(refill, offered);
++    invalidate_id = send_invalidate({addr[ADDR_BITS-1:OFFSET_BITS], OFFSET_BITS'(26)}, offered);
++    while (clk_rises < offered + lag) begin
++      @(negedge clk);
++    end
++    fork
++      core_reset_pulse(core_reset_ns);
++      // the decoders take the refill back in the reset
++      if (withdraw) begin
++        cycles(10);
++        fill_pending = 0;
++      end
++    join
++    released = clk_rises;
++    if (withdraw) begin
++      fill_id = send_fill(refill);
++    end
++    wait_fill_accepted(fill_id);
++    if (!invalidate_accepted_at.exists(invalidate_id) || invalidate_accepted_at[invalidate_id] != offered + 1) begin
++      fail($sformatf("%s: invalidate offered from edge %0d not accepted at the edge after", what, offered));
++    end
++    if (fill_accepted_at[fill_id] != released + 4) begin
++      fail($sformatf("%s: refill accepted at edge %0d, not R+3 = %0d", what, fill_accepted_at[fill_id], released + 4));
++    end
++    cycles(6);
++    expect_probe(lookup_of(addr, way_mode), withdraw, {what, ", lookup after the reset"});
++  endtask
++
++  // new clk period from the next rising edge
++  task automatic set_clock(real period);
++    drain();
++    @(posedge clk);
++    #(0.01);
++    period_ns = period;
++    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
++    clk_low_ns = period_ns - clk_high_ns;
++    core_reset_ns = 45.0 * period_ns;
++    if (core_reset_ns < 40.0) begin
++      core_reset_ns = 40.0;
++    end
++    @(posedge clk);
++    clk_phase_ns = $realtime;
++    cycles(4);
++  endtask
++
++  // A register-file reset in pclk cycle k of a CMD or WAY_DISABLE write. The core may still take the
++  // request for a few clk cycles after the reset has lowered it, and must then carry out the written
++  // command: a WAY_DISABLE write leaves the old mask and the lines, or the new mask after a flush. MBIST
++  // is seen from the request ports, still held 60 cycles after the reset, and a core reset ends it.
++  task automatic abandoned_write(logic [11:0] addr, logic [31:0] value, int k, int set_index);
++    logic [WAYS-1:0] old = model.way_mask;
++    logic [31:0] first;
++    logic [31:0] data;
++    int held = 0;
++    bit done = 0;
++    bit marched;
++    int wanted;
++    int hits = 0;
++    bit slverr;
++    bit aborted;
++    string name = "WAY_DISABLE";
++    string what;
++    if (addr == REG_CMD) begin
++      name = "CMD";
++    end
++    what = $sformatf("register-file reset in pclk cycle %0d of a %s write of %h, clk at %0.3f ns", k, name, value, period_ns);
++    fork
++      begin
++        fork
++          if (addr == REG_CMD) begin
++            apb_write(REG_CMD, value, slverr, aborted);
++          end else begin
++            write_way_disable(value, 4'hF, slverr, aborted);
++          end
++          begin
++            @(apb_setup_event);
++            #(k * 10.0 + 1.5 + 0.41 * (k % 19));
++            apb_reset_pulse(apb_reset_ns);
++          end
++        join
++        if (!presetn) begin
++          @(posedge presetn);
++        end
++        read_register(REG_WAY_DISABLE, first);
++        cycles(60);
++        done = 1;
++      end
++      begin
++        @(apb_setup_event);
++        while (!done) begin
++          @(negedge clk);
++          held += int'(!ports_free());
++        end
++      end
++    join
++    marched = held >= 50;
++    if (marched) begin
++      core_reset_pulse(core_reset_ns);
++      wait_core_ready();
++      wait_core_reset_cleared();
++    end
++    drain();
++    read_register(REG_WAY_DISABLE, data);
++    if (first !== data) begin
++      $display("%s: WAY_DISABLE read %h first after the reset and %h later", what, first, data);
++    end
++    if (!aborted && slverr) begin
++      fail({what, ": write completed with pslverr"});
++    end
++    if (marched && value != CMD_MBIST) begin
++      fail({what, ": MBIST ran"});
++    end
++    if (!aborted && value == CMD_MBIST && !marched) begin
++      fail({what, ": write completed, but MBIST did not run"});
++    end
++    abandoned_cases++;
++    if (marched) begin
++      abandoned_marches++;
++    end
++    if (data !== {20'b0, old}) begin
++      abandoned_masks++;
++    end
++    if (addr == REG_CMD) begin
++      if (data !== {20'b0, old}) begin
++        fail($sformatf("%s: WAY_DISABLE reads %h, not %h", what, data, old));
++      end
++      wanted = marched ? 0 : 2;
++    end else begin
++      if (!aborted && data !== value) begin
++        fail($sformatf("%s: write completed, but WAY_DISABLE reads %h", what, data));
++      end
++      settle_way_window(old, value[WAYS-1:0], data, what);
++      wanted = model.way_mask == old ? 2 : 0;
++    end
++
++    // lines left by the command, which the model then follows
++    model.uncertain[set_index] = model.valid[set_index];
++    for (int i = 0; i < 2; i++) begin
++      bit hit;
++      probe(lookup_of(way_addr(set_index, i), way_mode), hit);
++      hits += int'(hit);
++    end
++    if (hits != wanted) begin
++      fail($sformatf("%s: %0d of 2 lines hit after it, not %0d, with WAY_DISABLE at %h and the ports held %0d cycles", what,
++                     hits, wanted, data, held));
++    end
++  endtask
++
++  // register-file resets in each pclk cycle of CMD and WAY_DISABLE writes
++  function automatic void plan_abandoned(int period_ps, int count);
++    logic [31:0] values [3] = '{CMD_MBIST, CMD_SNAPSHOT, 32'h0};
++    add(STEP_CLOCK, 0, period_ps);
++    add_mask(32'h00F, "ways 0 to 3 out before abandoned writes");
++    for (int k = 0; k < count; k++) begin
++      for (int kind = 0; kind < 3; kind++) begin
++        add_fill(50, 0, 2);
++        add(STEP_ABANDON, 50, k, kind, -1, -1, values[kind]);
++      end
++      add(STEP_FLUSH);
++      add_ways(51, "mask after a register-file reset during its write");
++    end
++    add(STEP_ABANDON, 0, -1);
++    add(STEP_CLOCK, 0, 901);
++  endfunction
++
++  // fills dropped through a core reset
++  function automatic void plan_drops();
++    add(STEP_DROP, 36, 0, 0);
++    add(STEP_DROP, 37, 1, 0);
++    add(STEP_DROP, 38, 0, 1);
++    add(STEP_FLUSH);
++    add(STEP_COUNTERS, 0, 0, 0, -1, -1, '0, "fills dropped through a core reset");
++  endfunction
++
 +  function automatic void plan_resets();
 +    // core reset alone keeps the mask, and the first fill after it avoids the ways out
 +    add_mask(32'h003, "ways 0 and 1 out before a core reset");
@@ -684,6 +926,11 @@
 +      add_ways(45 + k % 4, "mask after a register-file reset during its write");
 +    end
 +    add(STEP_CORE_WRITE, 0, -1);
++
++    // abandoned requests that a slow core clock takes late
++    plan_abandoned(901, 12);
++    plan_abandoned(23000, 29);
++    plan_abandoned(7000, 14);
 +    add_mask(32'h0, "every way back after the resets");
 +    add(STEP_COUNTERS, 0, 0, 0, -1, -1, '0, "way disable resets");
 +  endfunction
@@ -865,6 +1112,23 @@
 +        STEP_RANDOM: random_round();
 +        STEP_TRAFFIC: random_phase_traffic(item.count);
 +        STEP_REPAIR: repair();
++        STEP_DROP: drop_reset(item.set_index, item.first, item.count);
++        STEP_CLOCK: set_clock(item.first / 1000.0);
++        STEP_ABANDON: begin
++          logic [31:0] value = item.value;
++          if (item.count == 2) begin
++            value = model.way_mask == 12'h00F ? 32'h0F0 : 32'h00F;
++          end
++          if (item.first >= 0) begin
++            abandoned_write(item.count == 2 ? REG_WAY_DISABLE : REG_CMD, value, item.first, item.set_index);
++          end else begin
++            $display("abandoned writes with clk at %0.3f ns: %0d cases, MBIST ran in %0d, WAY_DISABLE took the written value in %0d",
++                     period_ns, abandoned_cases, abandoned_marches, abandoned_masks);
++            abandoned_cases = 0;
++            abandoned_marches = 0;
++            abandoned_masks = 0;
++          end
++        end
 +        default: fail("bench: unknown step");
 +      endcase
 +    end
@@ -891,7 +1155,10 @@
 +    case (test_name)
 +      "control": plan_control();
 +      "stalls": plan_races(0, 8);
-+      "invalidate": plan_races(1, 4);
++      "invalidate": begin
++        plan_races(1, 4);
++        plan_drops();
++      end
 +      "revalidation": plan_races(2, 4);
 +      "mbist": plan_mbist();
 +      "resets": plan_resets();
@@ -914,7 +1181,15 @@
    initial begin
  
      void'($value$plusargs("test=%s", test_name));
-@@ -2545,6 +3399,7 @@
+@@ -2530,6 +3615,7 @@
+     case (test_name)
+       "workload": watchdog_ns = 30000.0;
+       "idle": watchdog_ns = 20000.0;
++      "resets": watchdog_ns = 1000000.0;
+       default: watchdog_ns = 400000.0;
+     endcase
+     case (test_name)
+@@ -2545,6 +3631,7 @@
        "resets": test_resets();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
