@@ -22,14 +22,14 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the register file. Both are active low and
-asynchronous at the pins, and either can be asserted alone. Each is synchronized inside the block
-on assertion and on release, so its clock must run while it is low. ``rst_n`` must stay low for at
-least 45 ``clk`` cycles and four ``pclk`` periods, and ``presetn`` for at least four ``pclk`` periods.
-``clk`` must also run while ``presetn`` is low, and to clear the way mask at power-up both resets
-must be low together for more than four ``clk`` cycles, because the mask is cleared only where ``clk``
-samples both low. At the rated clocks these are 40 ns, 40 ns and 4 ns. The derivation and what each
-domain sees of the other's reset are given in :ref:`spec-resets`, and the port behaviour in
-:ref:`interface-reset`.
+asynchronous at the pins, and either can be asserted alone. Each is synchronized inside the block on
+assertion and on release, so its clock must run while it is low. ``rst_n`` must stay low for at
+least 45 ``clk`` cycles and four ``pclk`` periods, and ``presetn`` for at least four ``pclk``
+periods and five ``clk`` cycles. ``clk`` must also run while ``presetn`` is low, and to clear the
+way mask at power-up both resets must be low together for more than four ``clk`` cycles, because the
+mask is cleared only where ``clk`` samples both low. At the rated clocks these are 40 ns, 40 ns and
+4 ns. The derivation and what each domain sees of the other's reset are given in :ref:`spec-resets`,
+and the port behaviour in :ref:`interface-reset`.
 
 After scan shift, both resets are applied together before functional use, because shifting leaves
 every flop with test data, the way mask included. The arrays are not touched by shifting, but every line is invalid after the

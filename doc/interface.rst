@@ -346,7 +346,8 @@ acceptance E0 of the lookup that starts a sweep.
      - Lookups accepted after an APB read of ``STATUS`` that shows the new ``enable_seen`` use the
        new enable. For earlier lookups the order is free.
    * - lookup and register file reset
-     - Lookups are not affected, except that the enable returns to 1 like any enable change.
+     - Lookups are not affected, except that the enable returns to 1 like any enable change, and a
+       command that the core took before the reset lowered its request runs to its end.
    * - fill and fill
      - Written in acceptance order. A fill whose address and mode equal those of a valid line with
        good parity rewrites that line's way.
@@ -425,9 +426,10 @@ is completed as a new access.
 The way mask keeps its value through a reset of either domain alone. After a core reset, a fill
 accepted at R+3 avoids every way out of service, and a lookup then misses because every line is
 invalid. A register-file reset alone does not reach the core's ports, and an access in the first
-``clk`` cycle after ``presetn`` rises sees the same ways in service as before it. The mask is
-cleared only at ``clk`` edges at which both synchronized resets are asserted, as at power-up, and
-the ways then return empty, because the valid bits of a way out of service are clear.
+``clk`` cycle after ``presetn`` rises sees the same ways in service as before it, or those of a
+``WAY_DISABLE`` write that the reset abandoned after the core had taken it. The mask is cleared only
+at ``clk`` edges at which both synchronized resets are asserted, as at power-up, and the ways then
+return empty, because the valid bits of a way out of service are clear.
 
 The minimum reset lengths and what each domain sees of the other's reset are given in
 :ref:`spec-resets`.

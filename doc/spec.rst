@@ -515,7 +515,7 @@ The scheduler grants the array slot under these rules.
   invalidate. Such a fill reads and writes nothing. The decoders offer no line decoded from older
   bytes after that cycle. A core reset keeps the drop while ``fill_valid`` stays high, so the fill
   still on offer after the reset is accepted but not written. In reset, the drop is cleared at an
-  edge at which ``fill_valid`` is low.
+  edge at which ``fill_valid`` is low, or at which both resets are asserted, as at power-up.
 * The sweep's first read waits for the write of any fill in progress.
 * Results are delivered in the order in which the lookups were accepted, one for each lookup.
 
@@ -937,11 +937,11 @@ where ``clk`` samples both resets low (:ref:`spec-way-disable`).
      - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
        state, counters and snapshot registers. The arrays keep their content, but every line is
        invalid. The way mask keeps its value, and the drop of the next fill survives while
-       ``fill_valid`` stays high (:ref:`spec-ordering`).
+       ``fill_valid`` stays high and ``presetn`` is high (:ref:`spec-ordering`).
      - ``STATUS.core_reset`` at 1. A ``CMD`` or ``WAY_DISABLE`` write ends with ``pslverr`` and
        has no effect, and one in progress when the reset is seen ends with ``pslverr``.
    * - ``presetn``
-     - four ``pclk`` periods (40 ns at the rated clock)
+     - four ``pclk`` periods and five ``clk`` cycles (40 ns at the rated clocks)
      - ``CTRL`` to its reset value, the pending command handshake. The command code and the way
        disable word keep their values.
      - the enable returns to 1. The way mask keeps its value. A command the core has taken runs
@@ -953,7 +953,12 @@ edges, and the register file always sees the reset. After its reset the core tak
 once it has seen the request low, and a request raised before the reset is never taken late
 (:ref:`doc-design-review`, R8). The 45 cycles also cover the four idle cycles that must follow a
 fall of the MBIST select. For ``presetn``, four cycles allow two edges for the synchronizer, one for
-the synchronous reset and one for an assertion that falls inside a setup window.
+the synchronous reset and one for an assertion that falls inside a setup window. The core can still
+take a request whose rise its synchronizer caught just before the register file lowered it, and then
+loads the way mask and takes the snapshot three ``clk`` edges later. Five ``clk`` cycles of
+``presetn`` let that happen before the register file leaves reset, so no access after the reset sees
+the mask or the snapshot change, and the core sees the request low, so it never acknowledges an
+abandoned command as the next one.
 
 What the ports do during and after each reset is stated in :ref:`interface-reset`.
 

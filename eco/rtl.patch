@@ -61,7 +61,15 @@ diff -ru a/rtl/uopc.sv c/rtl/uopc.sv
      .event_lookup(lookup_accept),
      .event_hit(hit_delivered),
      .event_fill(fill_accept),
-@@ -299,7 +317,7 @@
+@@ -267,6 +285,7 @@
+   uopc_scheduler u_scheduler (
+     .clk(clk),
+     .rst(rst),
++    .apb_rst(mask_rst),
+     .out_of_reset(out_of_reset),
+     .lkp_valid(lkp_valid),
+     .lkp_mode_change(lkp_mode_change),
+@@ -299,7 +318,7 @@
      .fill_set(fill_set),
      .invalidate_set(invalidate_set),
      .sweep_set(sweep_set),
@@ -70,7 +78,7 @@ diff -ru a/rtl/uopc.sv c/rtl/uopc.sv
      .array_set(array_set),
      .array_enable(array_enable),
      .tag_read(tag_read),
-@@ -490,9 +508,11 @@
+@@ -490,9 +509,11 @@
      .parity_good(parity_good),
      .read_valid(read_valid),
      .result_nru(result_nru),
@@ -82,7 +90,7 @@ diff -ru a/rtl/uopc.sv c/rtl/uopc.sv
      .data0_wdata(data0_wdata),
      .data1_wdata(data1_wdata),
      .tag_wdata(tag_wdata),
-@@ -541,7 +561,7 @@
+@@ -541,7 +562,7 @@
      .hit_ways(hit_ways),
      .fill_write(fill_stage[3]),
      .fill_set(fill_set),
@@ -369,13 +377,22 @@ diff -ru a/rtl/uopc_regfile.sv c/rtl/uopc_regfile.sv
 diff -ru a/rtl/uopc_scheduler.sv c/rtl/uopc_scheduler.sv
 --- a/rtl/uopc_scheduler.sv
 +++ c/rtl/uopc_scheduler.sv
-@@ -108,13 +108,12 @@
+@@ -3,6 +3,7 @@
+ (
+   input  logic clk,
+   input  logic rst,
++  input  logic apb_rst,
+   input  logic out_of_reset,
+   input  logic lkp_valid,
+   input  logic lkp_mode_change,
+@@ -108,13 +109,13 @@
      end
    end
  
 -  // a fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped
 +  // A fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped. A core
 +  // reset keeps the drop while that fill stays on offer, because the decoders can hold it through the reset.
++  // Both resets together clear it, as at power-up, where the fill can be on offer throughout.
    always_ff @(posedge clk) begin
 -    if (rst) begin
 -      fill_drop <= 1'b0;
@@ -383,7 +400,7 @@ diff -ru a/rtl/uopc_scheduler.sv c/rtl/uopc_scheduler.sv
 +    if (invalidate_accept && fill_valid) begin
        fill_drop <= 1'b1;
 -    end else if (fill_accept) begin
-+    end else if (fill_accept || (rst && !fill_valid)) begin
++    end else if (fill_accept || (rst && (!fill_valid || apb_rst))) begin
        fill_drop <= 1'b0;
      end
    end

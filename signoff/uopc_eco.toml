@@ -137,7 +137,7 @@ scheme = "qualified"
 from = ["u_command.way_mask"]
 to = ["u_regfile.apb_prdata", "u_regfile.way_disable"]
 gated_by = ["u_regfile.u_sync_acknowledge.q"]
-reason = "the way mask changes only while a way disable write holds the APB bus, whose end follows the synchronized acknowledge, or while both domains are in reset"
+reason = "the way mask changes only while a way disable write holds the APB bus, whose end follows the synchronized acknowledge, while the register file is in reset, or while both domains are in reset"
 
 [[crossing]]
 scheme = "qualified"
