@@ -1049,8 +1049,8 @@ settings alone move the count by half. It is not a target.
 Release 1.2 adds the way disable as a functional ECO on the routed layout of the frozen RTL. Its patched
 RTL adds 51 registers (the way mask and its reset synchronizer, the way disable word, the replacement way,
 the turn pointer and the flag that moves it). Set against the base's routed netlist, the patched netlist
-brings 489 cells that the base lacks, the registers included, and leaves 106 base gates without a load. The
-ECO may therefore add at most 978 cells, twice what the patch synthesizes to, with room for the buffers and
+brings 479 cells that the base lacks, the registers included, and leaves 116 base gates without a load. The
+ECO may therefore add at most 958 cells, twice what the patch synthesizes to, with room for the buffers and
 repair that place and route add.
 
 .. _spec-die:

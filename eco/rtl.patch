@@ -1,6 +1,6 @@
-diff -ru a/rtl/uopc.sv c/rtl/uopc.sv
+diff -ru a/rtl/uopc.sv b/rtl/uopc.sv
 --- a/rtl/uopc.sv
-+++ c/rtl/uopc.sv
++++ b/rtl/uopc.sv
 @@ -145,6 +145,7 @@
    logic [3:0] fill_stage;
    logic [SET_BITS-1:0] fill_set;
@@ -99,9 +99,9 @@ diff -ru a/rtl/uopc.sv c/rtl/uopc.sv
      .clear_all(clear_all),
      .read_valid(read_valid),
      .result_nru(result_nru)
-diff -ru a/rtl/uopc_command.sv c/rtl/uopc_command.sv
+diff -ru a/rtl/uopc_command.sv b/rtl/uopc_command.sv
 --- a/rtl/uopc_command.sv
-+++ c/rtl/uopc_command.sv
++++ b/rtl/uopc_command.sv
 @@ -3,6 +3,7 @@
  (
    input  logic clk,
@@ -178,9 +178,9 @@ diff -ru a/rtl/uopc_command.sv c/rtl/uopc_command.sv
    // event counters
    // the parity count comes from the L3 popcount late in the cycle, so it is registered before the add
    always_ff @(posedge clk) begin
-diff -ru a/rtl/uopc_fill.sv c/rtl/uopc_fill.sv
+diff -ru a/rtl/uopc_fill.sv b/rtl/uopc_fill.sv
 --- a/rtl/uopc_fill.sv
-+++ c/rtl/uopc_fill.sv
++++ b/rtl/uopc_fill.sv
 @@ -17,9 +17,11 @@
    input  logic [WAYS-1:0] parity_good,
    input  logic [WAYS-1:0] read_valid,
@@ -264,9 +264,9 @@ diff -ru a/rtl/uopc_fill.sv c/rtl/uopc_fill.sv
    // words written to the chosen way
    assign end_offset = LOW_BITS'(buffer_addr[OFFSET_BITS-1:0]) + LOW_BITS'(buffer_len[3:0]) + LOW_BITS'(buffer_len[7:4]) + LOW_BITS'(buffer_len[11:8]) + LOW_BITS'(buffer_len[15:12]) + LOW_BITS'(buffer_len[19:16]) + LOW_BITS'(buffer_len[23:20]);
    assign crossing = end_offset > LOW_BITS'(32);
-diff -ru a/rtl/uopc_regfile.sv c/rtl/uopc_regfile.sv
+diff -ru a/rtl/uopc_regfile.sv b/rtl/uopc_regfile.sv
 --- a/rtl/uopc_regfile.sv
-+++ c/rtl/uopc_regfile.sv
++++ b/rtl/uopc_regfile.sv
 @@ -1,4 +1,6 @@
 -module uopc_regfile (
 +module uopc_regfile
@@ -315,8 +315,8 @@ diff -ru a/rtl/uopc_regfile.sv c/rtl/uopc_regfile.sv
  
 -  // snapshot words are taken only while the core is seen out of reset, since its reset clears them
 +  // Snapshot words are taken only while the core is seen out of reset, since its reset clears them. The way
-+  // mask is read straight from clk, because it changes only while a way disable write holds the bus or while
-+  // both domains are in reset.
++  // mask is read straight from clk, because it changes only while a way disable write holds the bus, while
++  // this register file is in reset, or while both domains are in reset.
    always_comb begin
      read_data = '0;
      if (select_ctrl) begin
@@ -374,9 +374,9 @@ diff -ru a/rtl/uopc_regfile.sv c/rtl/uopc_regfile.sv
    assign apb_pready = ready & ready_gate;
  
  endmodule
-diff -ru a/rtl/uopc_scheduler.sv c/rtl/uopc_scheduler.sv
+diff -ru a/rtl/uopc_scheduler.sv b/rtl/uopc_scheduler.sv
 --- a/rtl/uopc_scheduler.sv
-+++ c/rtl/uopc_scheduler.sv
++++ b/rtl/uopc_scheduler.sv
 @@ -3,6 +3,7 @@
  (
    input  logic clk,

@@ -23,27 +23,30 @@ except = [
   # the leaf buffers that clock them
   "eco_clock_leaf_*",
   # base gates whose only loads were the old input cones of changed registers, swept by the netlist change
-  "_056485_", "_062857_", "_062872_", "_063499_", "_063511_", "_063512_", "_063525_", "_063527_",
-  "_063538_", "_063539_", "_085935_", "_085947_", "_086681_", "_086683_", "_086699_", "_086715_",
-  "_087927_", "_087928_", "_087938_", "_087951_", "_088677_", "_088693_", "_088704_", "_088881_",
-  "_090654_", "_090786_", "_090788_", "_090789_", "_090790_", "hold42256", "rebuffer15835", "rebuffer15836",
-  "rebuffer15838", "rebuffer18109", "rebuffer18114", "rebuffer20532", "rebuffer20534", "rebuffer20535", "rebuffer20559", "rebuffer20560",
-  "rebuffer20562", "rebuffer20563", "rebuffer26012", "rebuffer26059", "rebuffer26094", "rebuffer26095", "rebuffer28369", "rebuffer2852",
-  "rebuffer2853", "rebuffer2856", "rebuffer2857", "rebuffer2859", "rebuffer2861", "rebuffer2862", "rebuffer2863", "rebuffer2864",
-  "rebuffer2866", "rebuffer2867", "rebuffer2871", "rebuffer2872", "rebuffer2875", "rebuffer2877", "rebuffer2880", "rebuffer2881",
-  "rebuffer2882", "rebuffer2883", "rebuffer2884", "rebuffer2885", "rebuffer2889", "rebuffer2891", "rebuffer2892", "rebuffer2893",
-  "rebuffer2894", "rebuffer2896", "rebuffer2897", "rebuffer2899", "rebuffer2900", "rebuffer2902", "rebuffer2903", "rebuffer2906",
-  "rebuffer2911", "rebuffer2912", "rebuffer2915", "rebuffer2917", "rebuffer2919", "rebuffer2921", "rebuffer2922", "rebuffer2926",
-  "rebuffer2927", "rebuffer2928", "rebuffer2936", "rebuffer2937", "rebuffer2938", "rebuffer2939", "rebuffer2941", "rebuffer2944",
-  "rebuffer3073", "rebuffer31469", "rebuffer31564", "rebuffer31566", "remap29340", "remap29341", "remap33275", "remap34014",
-  "remap34293", "remap34294",
+  "_056485_", "_062857_", "_062872_", "_062991_", "_063012_", "_063015_", "_063017_", "_063499_", "_063511_",
+  "_063512_", "_063538_", "_082410_", "_082412_", "_082413_", "_082625_", "_082626_", "_082628_", "_082727_",
+  "_082728_", "_082729_", "_082925_", "_082926_", "_082928_", "_082937_", "_082938_", "_082940_", "_087273_",
+  "_087303_", "_087304_", "_088881_", "_090654_", "_090756_", "_090786_", "_090787_", "_090788_", "_090790_",
+  "hold42194", "hold42256", "rebuffer15835", "rebuffer15836", "rebuffer15838", "rebuffer18109",
+  "rebuffer18114", "rebuffer20532", "rebuffer20535", "rebuffer20559", "rebuffer20560", "rebuffer20562",
+  "rebuffer20563", "rebuffer26012", "rebuffer26013", "rebuffer26059", "rebuffer26094", "rebuffer26095",
+  "rebuffer2852", "rebuffer2853", "rebuffer2855", "rebuffer2856", "rebuffer2857", "rebuffer2859",
+  "rebuffer2861", "rebuffer2863", "rebuffer2864", "rebuffer2866", "rebuffer2867", "rebuffer2870",
+  "rebuffer2871", "rebuffer2872", "rebuffer2875", "rebuffer2877", "rebuffer2879", "rebuffer2880",
+  "rebuffer2881", "rebuffer2882", "rebuffer2883", "rebuffer2884", "rebuffer2885", "rebuffer2889",
+  "rebuffer2891", "rebuffer2892", "rebuffer2893", "rebuffer2894", "rebuffer2896", "rebuffer2897",
+  "rebuffer2899", "rebuffer2900", "rebuffer2902", "rebuffer2903", "rebuffer2906", "rebuffer2911",
+  "rebuffer2912", "rebuffer2917", "rebuffer2919", "rebuffer2921", "rebuffer2922", "rebuffer2926",
+  "rebuffer2927", "rebuffer2928", "rebuffer2936", "rebuffer2937", "rebuffer2938", "rebuffer2939",
+  "rebuffer2941", "rebuffer2944", "rebuffer31469", "remap27739", "remap27943", "remap28050", "remap28051",
+  "remap29146", "remap29232", "remap29340", "remap29341", "remap34014", "remap34293", "remap34294",
 ]
 reason = "the ECO adds 51 flops, which take clock leaves and scan links beside base flops, and sweeps the base gates that it leaves without a load; no base cell moves"
 
-# the ECO's own target: at most twice the 489 cells that the patch synthesizes to
+# the ECO's own target: at most twice the 479 cells that the patch synthesizes to
 [[goal]]
 figure = "cells_added"
-max = 978
+max = 958
 
 [power]
 from_ns = "workload_from_ns"
