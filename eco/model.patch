@@ -45,12 +45,13 @@
        lookups = 0;
        hits = 0;
        fills = 0;
-@@ -198,6 +212,14 @@
+@@ -198,6 +212,15 @@
        exclusive_dropped = 0;
      endfunction
  
 +    // A core reset keeps an armed drop while fill_valid stays high, so the fill still on offer after
-+    // the reset is accepted but not written. An edge in reset with fill_valid low clears it.
++    // the reset is accepted but not written. An edge in reset with fill_valid low clears it, and so do
++    // both resets together (reset_both).
 +    function void reset_edge(bit fill_offered);
 +      if (!fill_offered) begin
 +        drop_next_fill = 0;
@@ -60,7 +61,7 @@
      // flush and MBIST end
      function void clear_lines();
        for (int s = 0; s < SETS; s++) begin
-@@ -225,6 +247,25 @@
+@@ -225,6 +248,26 @@
          window_written[s] = '0;
        end
        flush_window = 0;
@@ -80,13 +81,14 @@
 +    endfunction
 +
 +    // both resets together, as at power-up
-+    function void clear_mask();
++    function void reset_both();
 +      way_mask = '0;
 +      next_mask = '0;
++      drop_next_fill = 0;
      endfunction
  
      function void resolve(int set_index, int way, bit present);
-@@ -334,37 +375,97 @@
+@@ -334,37 +377,97 @@
        expected.push_back(entry);
      endfunction
  
@@ -148,13 +150,13 @@
 -            operation.way = w;
 +          if (!mask[w]) begin
 +            way = w;
-+          end
-+        end
+           end
+         end
 +        for (int w = WAYS - 1; w >= turn; w--) begin
 +          if (!mask[w]) begin
 +            way = w;
-           end
-         end
++          end
++        end
 +        return way;
        end
 -      if (operation.way < 0) begin
@@ -198,7 +200,7 @@
        end
      endfunction
  
-@@ -373,6 +474,9 @@
+@@ -373,6 +476,9 @@
        int w = operation.way;
        logic [DATA_BITS-1:0] data1;
        logic [TAGW_BITS-1:0] tag = tag_word(operation.fill.addr, operation.fill.mode, operation.fill.len);

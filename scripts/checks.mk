@@ -109,14 +109,17 @@ printf '%s\n' $(CHECKS)/cells/asap7_cells.v $(MACRO_MODELS) $(2) scripts/four_st
 endef
 
 .PHONY: check-four-state check-four-state-faults
+# The second run holds a fill on offer through both resets from time 0.
 check-four-state: $(FOUR_STATE_NETLIST) $(FOUR_STATE_INPUTS)
 	@mkdir -p $(CHECKS)/four_state
 	@$(call four_state_file_list,$(CHECKS)/four_state,$(FOUR_STATE_NETLIST))
 	-$(call LOGGED,$(CHECKS)/four_state/sim.log,$(call GATE_SIMULATION,$(CHECKS)/four_state/files.f,four_state_tb))
-	@grep -E '^(PASS|FAIL|[a-z_]+ known from)' $(CHECKS)/four_state/sim.log
-	@grep -qx 'exit status 0' $(CHECKS)/four_state/sim.log
-	@! grep -q '^FAIL' $(CHECKS)/four_state/sim.log
-	@grep -q '^PASS four-state' $(CHECKS)/four_state/sim.log
+	-$(call LOGGED,$(CHECKS)/four_state/fill_offered.log,$(call GATE_SIMULATION,$(CHECKS)/four_state/files.f,four_state_tb) \
+	  +fill_offered)
+	@for log in sim fill_offered; do grep -E '^(PASS|FAIL|[a-z_]+ known from)' $(CHECKS)/four_state/$$log.log; done
+	@for log in sim fill_offered; do grep -qx 'exit status 0' $(CHECKS)/four_state/$$log.log || exit 1; done
+	@! grep -q '^FAIL' $(CHECKS)/four_state/sim.log $(CHECKS)/four_state/fill_offered.log
+	@for log in sim fill_offered; do grep -q '^PASS four-state' $(CHECKS)/four_state/$$log.log || exit 1; done
 
 # The fault leaves the D input of the flop behind inv_ready open, so the port is unknown once the
 # reset gate opens.

@@ -83,6 +83,7 @@ module four_state_tb;
   int core_checked = 0;
   int apb_checked = 0;
   int failures = 0;
+  bit fill_offered = 1'b0;
 
   int core_known_from [CORE_OUTPUTS];
   int core_unknown [CORE_OUTPUTS];
@@ -271,10 +272,7 @@ module four_state_tb;
     fail($sformatf("traffic: %s not delivered within %0d cycles", what, HANDSHAKE_LIMIT));
   endtask
 
-  task automatic core_traffic();
-    bit done;
-
-    // fill offered from the first cycle after the release
+  task automatic offer_fill();
     fill_valid = 1'b1;
     fill_addr = LINE_ADDR;
     fill_mode = LINE_MODE;
@@ -282,6 +280,13 @@ module four_state_tb;
     fill_imm = {4{32'h1e1e_0000}};
     fill_len = LINE_LEN;
     fill_prefix = 4'h5;
+  endtask
+
+  task automatic core_traffic();
+    bit done;
+
+    // fill offered from the first cycle after the release, or held on offer through the resets
+    offer_fill();
     wait_accepted(1, "fill", done);
     @(negedge clk);
     fill_valid = 1'b0;
@@ -381,6 +386,14 @@ module four_state_tb;
     apb_pwdata = '0;
     apb_pstrb = '0;
 
+    // The decoders can hold a fill on offer through both resets from power-up, so +fill_offered
+    // offers one from time 0. Every control output must still be known after reset, and the fill
+    // must be written.
+    fill_offered = $test$plusargs("fill_offered");
+    if (fill_offered) begin
+      offer_fill();
+    end
+
     // Each reset is held for the specification's minimum and released at a falling edge.
     fork
       begin
@@ -438,8 +451,8 @@ module four_state_tb;
       $display("FAIL four-state: %0d failures", failures);
       $error("four-state check failed");
     end else begin
-      $display("PASS four-state: every control output known at %0d clk and %0d pclk edges after reset",
-               core_checked, apb_checked);
+      $display("PASS four-state: every control output known at %0d clk and %0d pclk edges after reset%s",
+               core_checked, apb_checked, fill_offered ? ", fill on offer through the resets" : "");
     end
   endtask
 
