@@ -444,6 +444,22 @@ foreach inst [$block getInsts] {
 }
 puts "function eco: $renamed added cells renamed"
 
+# A register paired with the base's by its signal keeps the base flop and takes the patched netlist's name,
+# whose type suffix tells the equivalence check how the register resets.
+set paired 0
+set channel [open $build/eco_netlist_pairs.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line " "] base_name patched_name
+  set inst [$block findInst $base_name]
+  if {$inst eq "NULL"} {
+    error "no register $base_name to rename"
+  }
+  $inst rename $patched_name
+  incr paired
+}
+close $channel
+puts "function eco: $paired registers paired by signal renamed"
+
 report_scenes "eco"
 source flow/macro_clock.tcl
 report_macro_clock $build/6_eco_macro_clock.rpt

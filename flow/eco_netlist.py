@@ -1,5 +1,6 @@
-"""usage: eco_netlist.py BASE_FINAL.v PATCHED_SYNTH.v OUT.v [REGISTER_PREFIX ..]"""
+"""usage: eco_netlist.py BASE_FINAL.v PATCHED_SYNTH.v OUT.v [REGISTER_PREFIX ..], also writing OUT_pairs.txt"""
 
+import os
 import re
 import sys
 
@@ -250,6 +251,8 @@ def main(base_path, patched_path, out_path, *kept_patterns):
     first_cell = head.find(");\n", head.find("module")) + 3
     head = head[:first_cell] + "".join(wires) + head[first_cell:]
     open(out_path, "w").write(head + tail)
+    with open(os.path.splitext(out_path)[0] + "_pairs.txt", "w") as pairs:
+        pairs.writelines(f"{old} {new}\n" for new, old in paired.items())
     print(f"scan flops {swapped}, registers left as synthesized {kept}, lockups {len(lockups) - len(kept_cells)}, "
           f"inverted links {len(inverters)}, kept cone cells {len(kept_cells)} for {len(kept_roots)} registers, "
           f"registers paired by signal {len(paired)}: {', '.join(f'{new} as {old}' for new, old in paired.items())}")

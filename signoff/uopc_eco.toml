@@ -20,6 +20,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # the new registers: way mask and its reset synchronizer, way disable word, replacement way and turn pointer
   "u_command.way_mask*", "u_mask_reset.*", "u_regfile.way_disable*", "u_fill.other_way*", "u_fill.turn*",
+  # the fill drop flop, which keeps its place and clock and takes the patched netlist's name
+  "u_scheduler.fill_drop*",
   # the leaf buffers that clock them
   "eco_clock_leaf_*",
   # base gates whose only loads were the old input cones of changed registers, swept by the netlist change
