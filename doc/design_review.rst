@@ -331,3 +331,65 @@ base's runs fill, so each run adds the way-disable cases of its kind after its o
      - low
      - The register map says that the write completes after the flush and that the core holds the mask.
      - none: a text fix
+
+Resets during fills and commands
+--------------------------------
+
+Two faults of release 1.2's design were found later with legal input, R37 and R38, in the base as well.
+Their mends were reviewed once in the same way, by a reader who had no part in them and got the
+requirements, the plan and the changed specification. The cases worked through were each reset alone
+in every phase of a fill drop and of a command write, power-up with unknown state, back-to-back writes
+after a register-file reset, a ``clk`` far slower than 901 ps, and the turn pointer across a core reset.
+That reading found R39 to R42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R37
+     - A refill of line X from older bytes is on offer when the invalidate of X's window is accepted
+       at Ei, and ``rst_n`` is first sampled low at Ei. The core reset cleared the drop, the refill
+       was accepted at R+3 and written, and a later lookup of X hit the old micro-ops.
+     - high
+     - A core reset keeps the drop while ``fill_valid`` stays high.
+     - ``+test=invalidate``: the reset first sampled at Ei and at Ei+1, the refill held through it
+   * - R38
+     - ``clk`` at 23 ns. ``WAY_DISABLE`` holds 0x00F, and ``presetn`` falls 36 to 46 ns into the
+       access phase of a write of 0x0F0. The register-file reset cleared the way disable word before
+       the core, which sees the request through its synchronizer, loaded it, so ways 0 to 3 returned
+       to service. An abandoned ``CMD`` write of MBIST start or snapshot ran as a flush.
+     - high
+     - The command code and the way disable word are kept through the register-file reset.
+     - ``+test=resets``: ``presetn`` in each ``pclk`` cycle of ``CMD`` and ``WAY_DISABLE`` writes,
+       at ``clk`` 0.901, 7 and 23 ns
+   * - R39
+     - A fill on offer through the whole power-up reset left the drop, now kept through a core reset,
+       unknown, and ``lkp_ready`` was unknown at R+4 in the four-state check.
+     - medium
+     - Both resets together clear the drop, as at power-up.
+     - ``make check-four-state``: a fill held on offer through both resets
+   * - R40
+     - ``clk`` at 20 ns and ``presetn`` low for 40 ns during a ``WAY_DISABLE`` write. The core took the
+       abandoned request after the register file had left reset, and the first read after the reset
+       returned the old mask while the core loaded the new one.
+     - medium
+     - ``presetn`` lasts at least five ``clk`` cycles as well as four ``pclk`` periods.
+     - ``+test=resets``: ``presetn`` at its minimum length, then a read of ``WAY_DISABLE`` and a
+       snapshot
+   * - R41
+     - ``clk`` at 50 ns. A flush waits behind a sweep, ``presetn`` is low for 40 ns, and a
+       ``WAY_DISABLE`` write follows. The core never saw the request low, and the flush's
+       acknowledge completed the new write without ``pslverr`` and with the mask unchanged.
+     - medium
+     - The same minimum length of ``presetn``.
+     - ``+test=resets``: a register-file reset during a flush behind a sweep at ``clk`` 50 ns
+   * - R42
+     - The model cleared the drop at a core reset, so it expected the held refill of R37 to be written.
+     - low
+     - The model keeps the drop as the specification states.
+     - ``+test=invalidate``

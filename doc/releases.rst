@@ -262,6 +262,13 @@ copy and runs an ECO script on the base's routed database. ``make eco`` builds i
 ``build/uopc_eco/``. The ECO has its own sign-off configuration, ``uopc_eco``, with the limits of
 ``uopc``, a table of what stays frozen, and its own targets.
 
+The same patch mends two faults that the base and release 1.1 have (:ref:`doc-design-review`, R37 and
+R38). There, a core reset clears the drop of the fill that an invalidate has made stale, so that fill, if
+it is still on offer after the reset, is written. A register-file reset clears the command code and the
+way disable word while a core clocked slower than about 5 ns can still take the request, and then loads a
+cleared mask or runs an MBIST start or a snapshot as a flush. From release 1.2 ``presetn`` must also last
+five ``clk`` cycles, which changes nothing at the rated clocks.
+
 Base
 ~~~~
 

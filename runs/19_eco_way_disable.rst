@@ -159,8 +159,8 @@ The own checks, run in the ECO's copy on each layout:
      - ECO, commit 126c6bd
    * - scan shift
      - 16 chains
-     - 16 chains of 858 to 861 flops
-     - 16 chains of 858 to 859 flops, every pattern through
+     - 16 chains; lengths not traced on this layout
+     - 16 chains, every pattern through; lengths not traced on this layout (run record 20)
    * - four-state, macro clock edges in a core reset
      - pass, 0
      - pass, 0
