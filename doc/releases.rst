@@ -326,9 +326,9 @@ from commit a978fa1 on. The abstract LEF and the pin order file are byte-equal t
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 has no release run yet. Its column gives the figures of the ECO's layout at commit 126c6bd:
-the sign-off command's frozen, electrical and slack checks (``eco2``), the rest of the whole run ``eco1``
-on the layout before it (commit 45ca8e6), the own checks, and the ECO's testbench runs (run record 19).
+Release 1.2 has no release run yet. Its column gives the figures of the ECO's layout at commit bdf7f1e
+from the whole sign-off run ``eco3`` with ``--record``, the own checks on the same layout, and the ECO's
+testbench runs (run record 20).
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ on the layout before it (commit 45ca8e6), the own checks, and the ECO's testbenc
      - Target of release 1.2
      - Base, commit a978fa1 (``rec13``)
      - Release 1.2
-   * - way disable, every case of the interface table, against the model
+   * - way disable and the reset cases, every case of the interface table, against the model
      - all pass. The end-to-end MBIST case passes, and fails without the disable.
      - none
      - every run passes (16 of 16 items); the fault run without its write delivers a wrong immediate
@@ -350,24 +350,28 @@ on the layout before it (commit 45ca8e6), the own checks, and the ECO's testbenc
    * - frozen: ports, pins, pin order, outline, placement, clock tree except the new flops
      - frozen check passes, and the five frozen figures are reported
      -
-     - passes; cells added 802, removed 97, resized 626, moved 0, nets rerouted 2,640
+     - passes; figures in run record 20
    * - setup at SS in func and mbist, hold at FF and SS, shift setup
      - none negative
      - +43.3, +43.3, +19.1, +46.0 ps, +4.89 ns
-     - +20.0, +20.0, +10.9, +28.7 ps, +4.86 ns
+     - +32.9, +32.9, +10.7, +27.9 ps, +4.89 ns
    * - idle against full standard-cell power at SS, macro clock pin changes in the idle window
      - at most 10%, 0
      - 8.8%, 0
-     - 9.5% (2.20 of 23.02 mW), 0
+     - 9.9% (2.30 of 23.15 mW), 0
    * - full-load standard-cell power at SS, workload power
      - reported
      - 22.87 mW, 276.2 mW
-     - 23.02 mW, 276.5 mW (``eco1``)
+     - 23.15 mW, not yet read
+   * - scan chains traced in the layout
+     - 16, within 5%
+     - 858 to 859 flops
+     - 858 to 879 flops, 13,785 in all, 2.45% apart
    * - abstract LEF and pin order file
      - equal to the base
      - sha256 67068ada..., ab374b86...
-     - equal (layout of ``eco1``)
+     - equal
    * - sign-off in func, shift and mbist
      - SIGNOFF PASS for ``uopc`` and ``uopc_eco`` under the release bars
      - SIGNOFF PASS
-     - not yet; ``eco1`` SIGNOFF FAIL (22 passed), its faults mended, no whole run since
+     - not yet; ``eco3`` running, 24 checks passed so far

@@ -272,3 +272,43 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 29 (first route), 4
      - 0
      - 51,832
+   * - :doc:`20_eco_reset_mends`, both mends, turn pointer moved at the tag read
+     - ECO detailed route
+     - -67.2
+     - -503.8
+     - -7.3
+     - 32, 1
+     - 0
+     - 51,844
+   * - :doc:`20_eco_reset_mends`, second repair after the threshold swaps
+     - ECO detailed route
+     - -35.8
+     - not kept
+     - +6.3
+     - 32, 4
+     - 0
+     - not kept
+   * - :doc:`20_eco_reset_mends`, turn pointer moved at the write
+     - ECO detailed route
+     - +6.5
+     - 0
+     - +10.5
+     - 30, 5
+     - 0
+     - not kept
+   * - :doc:`20_eco_reset_mends`, both resets clear the drop, commit 9269610
+     - ECO detailed route
+     - +10.2
+     - 0
+     - +11.2
+     - 33, 7
+     - 0
+     - 51,861
+   * - :doc:`20_eco_reset_mends`, ``eco3``, ECO at commit bdf7f1e, whole sign-off with ``--record``
+     - sign-off, running when recorded (24 checks passed)
+     - +32.9
+     - 0
+     - +10.7
+     - 33, 7
+     - 0
+     - 51,861
