@@ -350,7 +350,7 @@ testbench runs (run record 20).
    * - frozen: ports, pins, pin order, outline, placement, clock tree except the new flops
      - frozen check passes, and the five frozen figures are reported
      -
-     - passes; figures in run record 20
+     - passes; cells added 1,160 (target at most 958, missed), removed 117, resized 1,499, moved 0, nets rerouted 4,961
    * - setup at SS in func and mbist, hold at FF and SS, shift setup
      - none negative
      - +43.3, +43.3, +19.1, +46.0 ps, +4.89 ns
@@ -362,7 +362,7 @@ testbench runs (run record 20).
    * - full-load standard-cell power at SS, workload power
      - reported
      - 22.87 mW, 276.2 mW
-     - 23.15 mW, not yet read
+     - 23.15 mW, 276.4 mW
    * - scan chains traced in the layout
      - 16, within 5%
      - 858 to 859 flops
@@ -374,4 +374,4 @@ testbench runs (run record 20).
    * - sign-off in func, shift and mbist
      - SIGNOFF PASS for ``uopc`` and ``uopc_eco`` under the release bars
      - SIGNOFF PASS
-     - not yet; ``eco3`` running, 24 checks passed so far
+     - not yet; ``eco3`` SIGNOFF FAIL, 29 passed, goals failed on cells added

@@ -94,17 +94,31 @@ bdf7f1e, beside the first. Its DEF equals the one before byte for byte but for t
    eco shift_ss: setup 4886.2 hold 28.2
 
 The whole sign-off run ``eco3`` (``signoff run signoff/uopc_eco.toml -j 10 --record``, with ``build`` and
-``sources`` set to that folder) was still running when this record was written. The 24 checks that had ended all passed:
+``sources`` set to that folder) took 9,920 s and ended SIGNOFF FAIL with 29 checks passed. Only the goals check failed, on the ECO's own
+target of added cells:
 
 ::
 
-   PASS lock, size, placement, structure, grid, design, crossings, frozen, lvs, equiv, bench, macros,
-   coverage, parasitics, electrical, slack, corners, rtl, power, ir, gatesim, routing, drc, mutants
+   PASS  clocks       24 of 24 items passed, 9644 s
+   PASS  sdc          30 of 30 items passed, 9648 s
+   PASS  constrained  26 of 26 items passed, 9655 s
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail cells_added: 1160 (at most 958)
+   PASS  faults       1 of 1 items passed, 246 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL uopc_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, record
 
 Setup +32.9 ps at SS in func and mbist (+43.3 in the base), +156.8 at TT and +210.9 at FF, on the new
 replacement-way registers (``u_fill.buffer_mode[5]`` to ``u_fill.other_way[5]``). Hold +10.7 ps at FF
 (+19.1), +27.9 at SS and +16.9 at TT, on a scan link from ``u_line_state.g_set[3].set_nru[1]``, which the
-ECO swapped to SLVT. Shift setup +4.89 ns. Static IR drop 2.49% (17.5 mV) on VDD and 2.44% on VSS.
+ECO swapped to SLVT. Shift setup +4.89 ns. Static IR drop 2.49% (17.5 mV) on VDD and 2.44% on VSS. Workload power 276.4 mW
+(estimate), clock slew 33.9 ps, port skew 22.5 ps. Frozen figures: cells added 1,160, removed 117, resized
+1,499, moved 0, nets rerouted 4,961.
+
+The ECO added 1,160 cells against its own target of twice the 479 that the patch synthesizes to (958).
+Beside the patched cells, 272 buffers isolate base nets from their new loads and repair added 292. The
+target is listed in ``signoff/pending`` as missed. Cutting the isolation buffers where a base net has slack
+to spare was not tried.
 
 
 The own checks on the same layout, in the ECO's copy, all passed:

@@ -305,7 +305,7 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 0
      - 51,861
    * - :doc:`20_eco_reset_mends`, ``eco3``, ECO at commit bdf7f1e, whole sign-off with ``--record``
-     - sign-off, running when recorded (24 checks passed)
+     - sign-off, SIGNOFF FAIL (goals: 1,160 cells added, at most 958)
      - +32.9
      - 0
      - +10.7
