@@ -104,6 +104,38 @@ proc hold_base_cells {hold} {
   }
 }
 
+# The new scan links miss hold by up to 40 ps at FF. Hold repair may use the kit's delay cells, which give
+# that delay in less area than buffers.
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+proc bar_hold_cells {} {
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# Nets that the change leaves as they were are held out of the design repair.
+proc hold_unchanged_nets {nets hold} {
+  set held 0
+  dict for {name pins} [net_states] {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} continue
+    [[ord::get_db_block] findNet $name] setDoNotTouch $hold
+    incr held
+  }
+  puts "nets unchanged since the base, [expr {$hold ? "held" : "freed"}]: $held"
+}
+
+# Each base net's slack at its driver, on the extracted wires of the base, decides below whether its new loads
+# need a buffer of their own.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set driver_slack [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} continue
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  dict set driver_slack [$net getName] [get_property $pin slack_max]
+}
+
 # cells of the base
 remove_fillers
 set before [cell_states]
@@ -242,7 +274,7 @@ puts "scan: $stitched new flops stitched"
 # Clock leaves for the new flops
 # The ungated leaves that the hosts hang on lie far from the fill's logic, up to 230 um, which broke the clock
 # slew limit. New flops within 40 um of each other share a leaf buffer of their own at their centre, fed from
-# the parent net of the nearest ungated leaf buffer of their clock, so they sit at the depth of every leaf.
+# the parent net of the nearest ungated leaf buffer of their clock.
 proc ungated_leaf_buffers {port} {
   set buffers {}
   foreach net [[ord::get_db_block] getNets] {
@@ -299,9 +331,14 @@ puts "clock: $leaf_buffers leaf buffers for the new flops"
 hold_base_cells 1
 detailed_placement
 
-# Gates that the netlist change hangs on a base net load its base paths, some of them the L3 paths. Each
-# such net gets one buffer ahead of its new loads, so that its base loads see one pin more at most.
+# Gates that the netlist change hangs on a base net load its base paths, some of them the L3 paths. Such a net
+# gets one buffer ahead of its new loads, so that its base loads see one pin more at most, unless its base
+# paths had 60 ps or more to spare. The timing repair below buffers any such net that then falls short. A new
+# load cost some base nets up to 80 ps, most of them driven by registers, but a limit of 100 ps gave no better
+# slack for 135 more cells (run record 21).
+set isolation_slack 60
 set isolated 0
+set direct 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver [$net getFirstOutput]
@@ -320,11 +357,15 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $new_loads] || !$base_loads} continue
+  if {[dict exists $driver_slack [$net getName]] && [dict get $driver_slack [$net getName]] >= $isolation_slack} {
+    incr direct
+    continue
+  }
   insert_buffer -load_pins $new_loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_isolation \
     -net_name eco_isolation_net
   incr isolated
 }
-puts "netlist change: $isolated base nets buffered ahead of their new loads"
+puts "netlist change: $isolated base nets buffered ahead of their new loads, $direct loaded directly"
 
 # New loads on an input port's net move behind the port's own buffer, which sign-off asks of every port.
 set moved 0
@@ -364,12 +405,16 @@ foreach mode $tree_modes {
 
 # The new nets' slew, load and fanout are repaired on global routes first. Setup and hold wait for the
 # detailed routes, because global-route estimates read the base's paths up to 65 ps worse than extraction.
+# Nets that the change left as they were keep their wires. Their global-route estimates read some long base
+# nets over the slew limit that their extracted wires meet, so they are left out of this repair.
 set states [cell_states]
 set nets [net_states]
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_scenes "netlist change"
+hold_unchanged_nets $before_nets 1
 repair_design
+hold_unchanged_nets $before_nets 0
 detailed_placement
 check_placement
 destroy_changed_wires $states $nets "design repair"
@@ -389,7 +434,9 @@ set states [cell_states]
 set nets [net_states]
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
+free_hold_cells
 repair_timing -hold -hold_margin 0
+bar_hold_cells
 
 # Repair may not size base cells, but a cell may change its threshold in place, with the same outline, pins
 # and wires. Base cells on paths left negative go back to SLVT, a round at a time.
@@ -420,14 +467,19 @@ puts "function eco: $vt_swaps cells on negative paths swapped to SLVT"
 # paths behind it stay as they are. The swaps clear the base paths, so the new cells get a second repair.
 hold_base_cells 1
 repair_timing -setup -setup_margin $route_setup_margin
+free_hold_cells
 repair_timing -hold -hold_margin 0
+bar_hold_cells
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement
 destroy_changed_wires $states $nets "timing repair"
-route_globally $build/6_eco_congestion.rpt $eco_overflow_limit "after the timing repair"
+# The overflow after the repair stands on the same edges as in the ECO of run record 20, beside the new
+# logic's cluster near x 138 um and on kept base wires near x 182 um, where 7 tracks routed with no marker.
+set repair_overflow_limit 20
+route_globally $build/6_eco_congestion.rpt $repair_overflow_limit "after the timing repair"
 hold_base_cells 0
 
 route_detail 6_eco
