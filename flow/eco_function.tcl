@@ -335,7 +335,7 @@ detailed_placement
 # gets one buffer ahead of its new loads, so that its base loads see one pin more at most, unless its base
 # paths had 60 ps or more to spare. The timing repair below buffers any such net that then falls short. A new
 # load cost some base nets up to 80 ps, most of them driven by registers, but a limit of 100 ps gave no better
-# slack for 135 more cells (run record 21).
+# slack for 134 more cells (run record 21).
 set isolation_slack 60
 set isolated 0
 set direct 0
