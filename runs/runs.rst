@@ -312,3 +312,35 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 33, 7
      - 0
      - 51,861
+   * - :doc:`21_eco_cells`, isolation under 60 ps, unchanged nets held
+     - ECO global route, stopped at the overflow guard (9 tracks, at most 8)
+     - not kept
+     -
+     -
+     - 27, 9
+     -
+     - not kept
+   * - :doc:`21_eco_cells`, the same with the ECO's own guard, commit b9b8e7e
+     - ECO detailed route
+     - +3.0
+     - 0
+     - +11.2
+     - 27, 9
+     - 0
+     - 51,826
+   * - :doc:`21_eco_cells`, isolation under 100 ps, leaves that clock registers
+     - ECO detailed route
+     - +3.2
+     - 0
+     - +11.2
+     - 32, 10
+     - 0
+     - 51,838
+   * - :doc:`21_eco_cells`, ``eco4``, ECO at commit b9b8e7e, whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, 30 checks passed (781 cells added, at most 958)
+     - +13.6
+     - 0
+     - +10.7
+     - 27, 9
+     - 0
+     - 51,826
