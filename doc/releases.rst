@@ -326,9 +326,9 @@ from commit a978fa1 on. The abstract LEF and the pin order file are byte-equal t
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 has no release run yet. Its column gives the figures of the ECO's layout at commit bdf7f1e
-from the whole sign-off run ``eco3`` with ``--record``, the own checks on the same layout, and the ECO's
-testbench runs (run record 20).
+Release 1.2 has no release run yet. Its column gives the figures of the ECO's layout at commit b9b8e7e
+from the whole sign-off run ``eco4`` with ``--record``, the own checks on the same layout, and the ECO's
+testbench runs (run record 21).
 
 .. list-table::
    :header-rows: 1
@@ -350,19 +350,19 @@ testbench runs (run record 20).
    * - frozen: ports, pins, pin order, outline, placement, clock tree except the new flops
      - frozen check passes, and the five frozen figures are reported
      -
-     - passes; cells added 1,160 (target at most 958, missed), removed 117, resized 1,499, moved 0, nets rerouted 4,961
+     - passes; cells added 781 (target at most 958), removed 117, resized 1,441, moved 0, nets rerouted 4,130
    * - setup at SS in func and mbist, hold at FF and SS, shift setup
      - none negative
      - +43.3, +43.3, +19.1, +46.0 ps, +4.89 ns
-     - +32.9, +32.9, +10.7, +27.9 ps, +4.89 ns
+     - +13.6, +13.6, +10.7, +27.8 ps, +4.89 ns
    * - idle against full standard-cell power at SS, macro clock pin changes in the idle window
      - at most 10%, 0
      - 8.8%, 0
-     - 9.9% (2.30 of 23.15 mW), 0
+     - 9.9% (2.28 of 23.11 mW), 0
    * - full-load standard-cell power at SS, workload power
      - reported
      - 22.87 mW, 276.2 mW
-     - 23.15 mW, 276.4 mW
+     - 23.11 mW, 276.4 mW
    * - scan chains traced in the layout
      - 16, within 5%
      - 858 to 859 flops
@@ -374,4 +374,4 @@ testbench runs (run record 20).
    * - sign-off in func, shift and mbist
      - SIGNOFF PASS for ``uopc`` and ``uopc_eco`` under the release bars
      - SIGNOFF PASS
-     - not yet; ``eco3`` SIGNOFF FAIL, 29 passed, goals failed on cells added
+     - not yet under the release bars; ``eco4`` SIGNOFF PASS, 30 checks passed
