@@ -332,10 +332,10 @@ hold_base_cells 1
 detailed_placement
 
 # Gates that the netlist change hangs on a base net load its base paths, some of them the L3 paths. Such a net
-# gets one buffer ahead of its new loads, so that its base loads see one pin more at most, unless its base
-# paths had 60 ps or more to spare. The timing repair below buffers any such net that then falls short. A new
-# load cost some base nets up to 80 ps, most of them driven by registers, but a limit of 100 ps gave no better
-# slack for 134 more cells (run record 21).
+# gets one buffer ahead of its new loads, unless its base paths had 60 ps or more to spare. The timing repair
+# below buffers any such net that then falls short. A new load cost some base nets up to 80 ps, most of them
+# driven by registers, but a limit of 100 ps gave no better slack for 134 more cells. The buffer is placed
+# beside the new loads, so the base net still carries the wire to it (run record 21).
 set isolation_slack 60
 set isolated 0
 set direct 0
