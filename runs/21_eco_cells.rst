@@ -78,8 +78,12 @@ gates on it, both under the 60 ps limit, got their buffer, but the buffer stands
    ECO:   9   23.7  134.1   68.9  735.5 ^ remap27847/Y (AO31x2_ASAP7_75t_SL)
           2    7.0   87.1   61.1  796.6 v remap29863/Y (NOR2x1_ASAP7_75t_SL)
 
-Placing each buffer at its driver would keep that wire off the base net. It was found after the
-sign-off run and is not yet tried.
+This was found after the sign-off run. A trial then placed each buffer at its driver, in a copy of the
+script that is not committed: right after ``insert_buffer``, the new buffer takes its driver's location,
+and the legalization that follows moves it to the nearest free site. In the flow it read +12.8 ps at SS and +11.2 ps at FF, with 823 base cells
+swapped to SLVT in place of 1,565, and routed with no marker (4 tracks of overflow after the repair). It
+added 935 cells, 272 of them in the timing repair, 156 of those setup buffers on the new nets that now
+run from the driver. It is neither signed off nor handed over.
 
 A second trial raised the limit to 100 ps and fed the new flops' leaf buffers from a leaf that clocks
 registers (the nearest leaf buffer can be one that drives only further leaf buffers, and the first new

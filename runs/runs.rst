@@ -344,3 +344,11 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 27, 9
      - 0
      - 51,826
+   * - :doc:`21_eco_cells`, after ``eco4``: isolation buffers at their drivers (script not committed)
+     - ECO detailed route
+     - +12.8
+     - 0
+     - +11.2
+     - 34, 4
+     - 0
+     - 51,841
