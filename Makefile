@@ -109,7 +109,6 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/docs.mk
-include eco/eco.mk
 
 # the continuous-integration run that the README names
 .PHONY: ci
@@ -119,26 +118,21 @@ ci:
 # ordering models, outside CI
 include model/murphi/model.mk
 
-# The whole sign-off: the base's layout from a clean checkout and the ECO on it, the own checks of both, then
-# the sign-off command on both side by side, each on half the cores, whose verdicts decide. The own checks run
-# first so that their reports exist whatever the verdicts.
+# The whole sign-off: the layout from a clean checkout, the own checks, then the sign-off command, whose
+# verdict decides. The own checks run first so that their reports exist whatever the verdict.
 OWN_CHECKS := check-floorplan check-scan-shift check-route check-four-state check-reset-clocks check-slvt-share \
   check-idle-power check-views flat-ports equivalence
-SIGNOFF_THREADS ?= $(shell echo $$(( $$(nproc) / 2 )))
+SIGNOFF_THREADS ?= 8
 .PHONY: signoff release
-signoff: all eco
+signoff: all
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) eco-check-route
-	$(ECO_MAKE) CHECK_SCAN_DEF=$(abspath $(BUILD))/3_scan.def $(filter-out check-route,$(OWN_CHECKS))
-	signoff run signoff/uopc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)_signoff.log 2>&1 & base=$$!; \
-	  signoff run signoff/uopc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(ECO_BUILD)_signoff.log 2>&1; \
-	  eco=$$?; wait $$base; base=$$?; tail -3 $(BUILD)_signoff.log $(ECO_BUILD)_signoff.log; \
-	  test $$base -eq 0 -a $$eco -eq 0
+	signoff run signoff/uopc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)_signoff.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)_signoff.log; test $$status -eq 0
 
-# The release starts from empty build folders and ends with the release bars, under which nothing may stay
-# open. Its figures are compared with runs/signoff.csv, so a whole run with --record on the same layouts must
+# The release starts from an empty build folder and ends with the release bars, under which nothing may stay
+# open. Its figures are compared with runs/signoff.csv, so a whole run with --record on the same layout must
 # have been committed first (make signoff SIGNOFF_FLAGS=--record). The sign-off command refuses to record in a
 # release run.
 release:
-	rm -rf $(BUILD) $(ECO_BUILD) $(CHECKS)
+	rm -rf $(BUILD) $(CHECKS)
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -66,7 +66,7 @@
       "+test=revalidation",
       "+test=control",
       "+test=mbist",
-      "+test=fault +stuck_macro=u_tag +stuck_bit=3 +stuck_value=1 +stuck_expect=444444444444",
+      "+test=fault +stuck_macro=g_way[5].u_data1 +stuck_bit=200 +stuck_value=1 +stuck_expect=000000200000",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2"
     ],

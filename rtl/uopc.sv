@@ -145,6 +145,7 @@ module uopc
   logic [3:0] fill_stage;
   logic [SET_BITS-1:0] fill_set;
   logic [WAYS-1:0] fill_way;
+  logic [WAYS-1:0] write_way;
   logic [DATA_BITS-1:0] data0_wdata;
   logic [DATA_BITS-1:0] data1_wdata;
   logic [TAGW_BITS-1:0] tag_wdata;
@@ -164,6 +165,10 @@ module uopc
   logic [WAYS-1:0] read_valid;
   logic [WAYS-1:0] result_nru;
   logic clear_all;
+  logic mask_rst;
+  logic mask_out_of_reset;
+  logic [WAYS-1:0] way_disable;
+  logic [WAYS-1:0] way_mask;
 
   // chains are stitched in layout
   assign scan_out = '0;
@@ -180,6 +185,14 @@ module uopc
     .rst_n_in(presetn),
     .rst(apb_rst),
     .out_of_reset(apb_out_of_reset)
+  );
+
+  // the register-file reset as clk sees it, which clears the way mask together with the core reset
+  uopc_reset_sync u_mask_reset (
+    .clk(clk),
+    .rst_n_in(presetn),
+    .rst(mask_rst),
+    .out_of_reset(mask_out_of_reset)
   );
 
   uopc_regfile u_regfile (
@@ -201,6 +214,8 @@ module uopc
     .acknowledge(command_acknowledge),
     .enable_pclk(enable_pclk),
     .enable(enable),
+    .way_disable(way_disable),
+    .way_mask(way_mask),
     .snapshot(snapshot)
   );
 
@@ -209,6 +224,7 @@ module uopc
   uopc_command u_command (
     .clk(clk),
     .rst(rst),
+    .apb_rst(mask_rst),
     .scan_en(scan_en),
     .request(command_request),
     .command(command_code),
@@ -218,6 +234,8 @@ module uopc
     .mbist_start(mbist_start),
     .enable_pclk(enable_pclk),
     .enable(enable),
+    .way_disable(way_disable),
+    .way_mask(way_mask),
     .event_lookup(lookup_accept),
     .event_hit(hit_delivered),
     .event_fill(fill_accept),
@@ -267,6 +285,7 @@ module uopc
   uopc_scheduler u_scheduler (
     .clk(clk),
     .rst(rst),
+    .apb_rst(mask_rst),
     .out_of_reset(out_of_reset),
     .lkp_valid(lkp_valid),
     .lkp_mode_change(lkp_mode_change),
@@ -299,7 +318,7 @@ module uopc
     .fill_set(fill_set),
     .invalidate_set(invalidate_set),
     .sweep_set(sweep_set),
-    .fill_way(fill_way),
+    .fill_way(write_way),
     .array_set(array_set),
     .array_enable(array_enable),
     .tag_read(tag_read),
@@ -490,9 +509,11 @@ module uopc
     .parity_good(parity_good),
     .read_valid(read_valid),
     .result_nru(result_nru),
+    .way_mask(way_mask),
     .fill_stage(fill_stage),
     .fill_set(fill_set),
     .fill_way(fill_way),
+    .write_way(write_way),
     .data0_wdata(data0_wdata),
     .data1_wdata(data1_wdata),
     .tag_wdata(tag_wdata),
@@ -541,7 +562,7 @@ module uopc
     .hit_ways(hit_ways),
     .fill_write(fill_stage[3]),
     .fill_set(fill_set),
-    .fill_way(fill_way),
+    .fill_way(write_way),
     .clear_all(clear_all),
     .read_valid(read_valid),
     .result_nru(result_nru)

@@ -3,6 +3,7 @@ module uopc_command
 (
   input  logic clk,
   input  logic rst,
+  input  logic apb_rst,
   input  logic scan_en,
   input  logic request,
   input  logic [1:0] command,
@@ -12,6 +13,8 @@ module uopc_command
   output logic mbist_start,
   input  logic enable_pclk,
   output logic enable,
+  input  logic [WAYS-1:0] way_disable,
+  output logic [WAYS-1:0] way_mask,
   input  logic event_lookup,
   input  logic event_hit,
   input  logic event_fill,
@@ -32,6 +35,7 @@ module uopc_command
 
   localparam logic [1:0] COMMAND_FLUSH = 2'd0;
   localparam logic [1:0] COMMAND_MBIST = 2'd1;
+  localparam logic [1:0] COMMAND_WAY_DISABLE = 2'd3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -47,6 +51,7 @@ module uopc_command
   logic [1:0] command_held;
   logic finish;
   logic take_snapshot;
+  logic flushing;
 
   localparam int COUNTERS = 6;
   localparam int LOOKUPS = 0;
@@ -93,10 +98,13 @@ module uopc_command
     .q(enable)
   );
 
-  assign flush_start = (state == START) && (command_held == COMMAND_FLUSH);
+  // a way disable loads the mask and then flushes, so that the ways taken out hold no valid line
+  assign flushing = (command_held == COMMAND_FLUSH) || (command_held == COMMAND_WAY_DISABLE);
+  assign flush_start = (state == START) && flushing;
   assign mbist_start = (state == START) && (command_held == COMMAND_MBIST);
+  // a way disable takes a snapshot as well, which keeps the snapshot enable as it was before release 1.2
   assign take_snapshot = (state == START) && command_held[1];
-  assign finish = ((state == START) && (command_held != COMMAND_FLUSH)) || ((state == FLUSH) && flush_done);
+  assign finish = ((state == START) && !flushing) || ((state == FLUSH) && flush_done);
 
   // command handshake
   always_ff @(posedge clk) begin
@@ -122,7 +130,7 @@ module uopc_command
           if (!request_seen) begin
             dropped <= 1'b1;
           end
-          if (command_held == COMMAND_FLUSH) begin
+          if (flushing) begin
             state <= FLUSH;
           end
         end
@@ -147,6 +155,17 @@ module uopc_command
           acknowledge <= 1'b1;
         end
       end
+    end
+  end
+
+  // way mask
+  // The mask is cleared only while both domains are in reset, so that a reset of either domain alone never
+  // returns a faulty way to service.
+  always_ff @(posedge clk) begin
+    if (rst && apb_rst) begin
+      way_mask <= '0;
+    end else if ((state == START) && (command_held == COMMAND_WAY_DISABLE)) begin
+      way_mask <= way_disable;
     end
   end
 

@@ -17,9 +17,11 @@ module uopc_fill
   input  logic [WAYS-1:0] parity_good,
   input  logic [WAYS-1:0] read_valid,
   input  logic [WAYS-1:0] result_nru,
+  input  logic [WAYS-1:0] way_mask,
   output logic [3:0] fill_stage,
   output logic [SET_BITS-1:0] fill_set,
   output logic [WAYS-1:0] fill_way,
+  output logic [WAYS-1:0] write_way,
   output logic [DATA_BITS-1:0] data0_wdata,
   output logic [DATA_BITS-1:0] data1_wdata,
   output logic [TAGW_BITS-1:0] tag_wdata,
@@ -40,6 +42,16 @@ module uopc_fill
   logic [WAYS-1:0] same_line;
   logic [WAYS-1:0] candidates;
   logic [WAYS-1:0] choice;
+  logic [WAYS-1:0] free_ways;
+  logic [WAYS-1:0] lowest_invalid;
+  logic [WAYS-1:0] in_service;
+  logic [WAYS-1:0] from_turn;
+  logic [WAYS-1:0] in_turn;
+  logic [WAYS-1:0] turn_way;
+  logic [WAYS-1:0] turn;
+  logic [WAYS-1:0] other_way;
+  logic turn_taken;
+  logic take_other;
 
   // fill buffer
   uopc_clock_gate u_buffer_gate (
@@ -82,6 +94,53 @@ module uopc_fill
       fill_way <= choice;
     end
   end
+
+  // ways out of service
+  // Ways out of service are invalid once their flush is done, so the choice above falls on one only as the
+  // lowest invalid way. The way that replaces it is registered beside the choice and merged at the write,
+  // which leaves the choice's own late path as it was.
+  assign free_ways = ~read_valid & ~way_mask;
+  assign lowest_invalid = ~read_valid & (read_valid + WAYS'(1));
+  assign take_other = ~(|same_line) & (|(lowest_invalid & way_mask));
+  assign in_service = ~way_mask;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_turn
+    assign from_turn[w] = |turn[w:0];
+  end
+
+  assign in_turn = in_service & from_turn;
+  assign turn_way = (|in_turn) ? (in_turn & (~in_turn + WAYS'(1))) : (in_service & (~in_service + WAYS'(1)));
+
+  always_ff @(posedge clk) begin
+    if (fill_stage[2]) begin
+      if (!take_other) begin
+        other_way <= '0;
+      end else if (|free_ways) begin
+        other_way <= free_ways & (~free_ways + WAYS'(1));
+      end else begin
+        other_way <= turn_way;
+      end
+    end
+  end
+
+  // The turn pointer moves past each way that it gives, at the write, since the choice's late path leaves no
+  // room for it at the read.
+  always_ff @(posedge clk) begin
+    if (fill_stage[2]) begin
+      turn_taken <= take_other && !(|free_ways);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= WAYS'(1);
+    end else if (fill_stage[3] && turn_taken && (|other_way)) begin
+      turn <= {other_way[WAYS-2:0], other_way[WAYS-1]};
+    end
+  end
+
+  // a choice that falls on a way out of service writes nothing, as in a fill accepted before the flush
+  assign write_way = (fill_way & ~way_mask) | other_way;
 
   // words written to the chosen way
   assign end_offset = LOW_BITS'(buffer_addr[OFFSET_BITS-1:0]) + LOW_BITS'(buffer_len[3:0]) + LOW_BITS'(buffer_len[7:4]) + LOW_BITS'(buffer_len[11:8]) + LOW_BITS'(buffer_len[15:12]) + LOW_BITS'(buffer_len[19:16]) + LOW_BITS'(buffer_len[23:20]);

@@ -1,4 +1,6 @@
-module uopc_regfile (
+module uopc_regfile
+  import uopc_pkg::*;
+(
   input  logic pclk,
   input  logic rst,
   input  logic ready_gate,
@@ -17,6 +19,8 @@ module uopc_regfile (
   input  logic acknowledge,
   output logic enable_pclk,
   input  logic enable,
+  output logic [WAYS-1:0] way_disable,
+  input  logic [WAYS-1:0] way_mask,
   input  logic [319:0] snapshot
 );
 
@@ -34,6 +38,8 @@ module uopc_regfile (
   logic select_command;
   logic select_status;
   logic select_snapshot;
+  logic select_way_disable;
+  logic way_disable_write;
   logic [31:0] strobed;
   logic command_valid;
   logic command_write;
@@ -75,12 +81,14 @@ module uopc_regfile (
   assign select_command = aligned && word == 10'd1;
   assign select_status = aligned && word == 10'd2;
   assign select_snapshot = aligned && word >= 10'd4 && word <= 10'd13;
+  assign select_way_disable = aligned && word == 10'd3;
 
   // a command has exactly one of its three bits set in the strobed bytes, and byte 0 strobed
   assign strobed = apb_pwdata & {{8{apb_pstrb[3]}}, {8{apb_pstrb[2]}}, {8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};
   assign command_valid = apb_pstrb[0] && (strobed == 32'd1 || strobed == 32'd2 || strobed == 32'd4);
   assign command_write = apb_pwrite && select_command;
-  assign legal = apb_pwrite ? (select_ctrl || (select_command && command_valid)) : (select_ctrl || select_command || select_status || select_snapshot);
+  assign way_disable_write = apb_pwrite && select_way_disable;
+  assign legal = apb_pwrite ? (select_ctrl || (select_command && command_valid) || select_way_disable) : (select_ctrl || select_command || select_status || select_snapshot || select_way_disable);
 
   // read data
   always_comb begin
@@ -98,7 +106,9 @@ module uopc_regfile (
     endcase
   end
 
-  // snapshot words are taken only while the core is seen out of reset, since its reset clears them
+  // Snapshot words are taken only while the core is seen out of reset, since its reset clears them. The way
+  // mask is read straight from clk, because it changes only while a way disable write holds the bus, while
+  // this register file is in reset, or while both domains are in reset.
   always_comb begin
     read_data = '0;
     if (select_ctrl) begin
@@ -106,6 +116,9 @@ module uopc_regfile (
     end
     if (select_status) begin
       read_data[1:0] = {enable_seen, ~core_seen};
+    end
+    if (select_way_disable) begin
+      read_data[WAYS-1:0] = way_mask;
     end
     if (select_snapshot && core_seen) begin
       read_data = snapshot_word;
@@ -119,7 +132,6 @@ module uopc_regfile (
       pending <= 1'b0;
       ready <= 1'b0;
       request <= 1'b0;
-      command <= '0;
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
       enable_pclk <= 1'b1;
@@ -137,10 +149,12 @@ module uopc_regfile (
         if (command_write && command_valid && core_seen) begin
           pending <= 1'b1;
           request <= 1'b1;
-          command <= strobed[2:1];
+        end else if (way_disable_write && core_seen) begin
+          pending <= 1'b1;
+          request <= 1'b1;
         end else begin
           ready <= 1'b1;
-          apb_pslverr <= !legal || (command_write && !core_seen);
+          apb_pslverr <= !legal || ((command_write || way_disable_write) && !core_seen);
         end
       end
       // four-phase handshake, given up with an error once the core is seen in reset
@@ -158,6 +172,20 @@ module uopc_regfile (
           apb_pslverr <= 1'b0;
         end
       end
+    end
+  end
+
+  // The command code and the way disable word keep their values through a reset, because the core can still
+  // take a request for a few clk cycles after a register-file reset has lowered it, and must then read that
+  // write's values.
+  always_ff @(posedge pclk) begin
+    if (!rst && start && command_write && command_valid && core_seen) begin
+      command <= strobed[2:1];
+    end else if (!rst && start && way_disable_write && core_seen) begin
+      // unstrobed bytes keep the mask in force
+      command <= 2'd3;
+      way_disable[7:0] <= apb_pstrb[0] ? apb_pwdata[7:0] : way_mask[7:0];
+      way_disable[WAYS-1:8] <= apb_pstrb[1] ? apb_pwdata[WAYS-1:8] : way_mask[WAYS-1:8];
     end
   end
 

@@ -3,6 +3,7 @@ module uopc_scheduler
 (
   input  logic clk,
   input  logic rst,
+  input  logic apb_rst,
   input  logic out_of_reset,
   input  logic lkp_valid,
   input  logic lkp_mode_change,
@@ -108,13 +109,13 @@ module uopc_scheduler
     end
   end
 
-  // a fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped
+  // A fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped. A core
+  // reset keeps the drop while that fill stays on offer, because the decoders can hold it through the reset.
+  // Both resets together clear it, as at power-up, where the fill can be on offer throughout.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_drop <= 1'b0;
-    end else if (invalidate_accept && fill_valid) begin
+    if (invalidate_accept && fill_valid) begin
       fill_drop <= 1'b1;
-    end else if (fill_accept) begin
+    end else if (fill_accept || (rst && (!fill_valid || apb_rst))) begin
       fill_drop <= 1'b0;
     end
   end

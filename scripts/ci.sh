@@ -25,32 +25,20 @@ step() {
 }
 
 # The bench, coverage and mutants need no layout, and the early sign-off run only the placement, so they run
-# beside the flow, which places first. The ECO's patched copy gets the same function checks and its
-# synthesis there too.
+# beside the flow, which places first.
 signoff_lane() {
   step function signoff run signoff/uopc.toml -j "$half" --out build/ci/function --only lock,design,bench,coverage,mutants
   while [ ! -e build/ci/place.done ]; do
     sleep 10
   done
   step early signoff run signoff/uopc.toml -j "$half" --out build/ci/early --early "$BUILD/4_place.def"
-  step eco-sources make eco-sources
-  step eco-synth make eco-synth THREADS="$half"
-  touch build/ci/eco-synth.done
-  step eco-function signoff run signoff/uopc_eco.toml -j "$half" --out build/ci/eco-function \
-    --only lock,design,bench,coverage,mutants
 }
-# The ECO's layout stage follows the base's flow, up to its detailed route, and leaves out its finish and views.
 flow_lane() {
   step place make place THREADS="$half"
   touch build/ci/place.done
   step flow make all THREADS="$half"
-  while [ ! -e build/ci/eco-synth.done ]; do
-    sleep 10
-  done
-  step eco-layout make eco-layout THREADS="$half"
-  step eco-route make eco-check-route
 }
-rm -f build/ci/place.done build/ci/eco-synth.done
+rm -f build/ci/place.done
 signoff_lane &
 flow_lane
 wait
@@ -91,4 +79,4 @@ for name in $(awk '$1 == "FAIL" { print $2 }' build/ci/steps.txt); do
 done
 sort -k3 -n -r build/ci/steps.txt
 echo "$passed passed, $failed failed, $((SECONDS - started)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 28 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]

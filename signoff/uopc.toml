@@ -78,6 +78,12 @@ reason = "the register-file reset pin, synchronized in assertion and release"
 
 [[crossing]]
 scheme = "reset"
+from = ["presetn"]
+to = ["u_mask_reset.stage"]
+reason = "the register-file reset pin, synchronized into clk, which clears the way mask together with the core reset"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core_reset.out_of_reset"]
 reason = "the core's out-of-reset flop, synchronized into pclk so that commands to a core in reset end with an error"
 
@@ -85,6 +91,19 @@ reason = "the core's out-of-reset flop, synchronized into pclk so that commands 
 scheme = "synchroniser"
 from = ["u_regfile.request", "u_command.acknowledge", "u_regfile.enable_pclk", "u_command.u_sync_enable.q"]
 reason = "four-phase command handshake and the enable bit, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.way_disable"]
+to = ["u_command.way_mask"]
+reason = "the way disable word is held while the request is high and is loaded only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.way_mask"]
+to = ["u_regfile.apb_prdata", "u_regfile.way_disable"]
+gated_by = ["u_regfile.u_sync_acknowledge.q"]
+reason = "the way mask changes only while a way disable write holds the APB bus, whose end follows the synchronized acknowledge, while the register file is in reset, or while both domains are in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,3 +117,8 @@ from = ["u_command.status_copy", "u_command.fail_copy", "u_command.cycles_copy",
 to = ["u_regfile.apb_prdata"]
 gated_by = ["u_regfile.u_sync_core.q"]
 reason = "snapshot words change only while a snapshot command holds the APB bus or the core is in reset, and are read only while the core is seen out of reset"
+
+# the end-to-end way-disable run without its WAY_DISABLE write must deliver wrong micro-ops
+[[fault]]
+patch = "tests/faults/skip_disable.patch"
+fails = "bench"
