@@ -340,7 +340,8 @@ Their mends were reviewed once in the same way, by a reader who had no part in t
 requirements, the plan and the changed specification. The cases worked through were each reset alone
 in every phase of a fill drop and of a command write, power-up with unknown state, back-to-back writes
 after a register-file reset, a ``clk`` far slower than 901 ps, and the turn pointer across a core reset.
-That reading found R39 to R42.
+That reading found R39 to R42. R43, in the first fix of R39, was found later with legal input and was not
+reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +372,8 @@ That reading found R39 to R42.
      - A fill on offer through the whole power-up reset left the drop, now kept through a core reset,
        unknown, and ``lkp_ready`` was unknown at R+4 in the four-state check.
      - medium
-     - Both resets together clear the drop, as at power-up.
+     - Where both resets are asserted, a fill on offer sets the drop (R43), and in reset no fill on
+       offer clears it.
      - ``make check-four-state``: a fill held on offer through both resets
    * - R40
      - ``clk`` at 20 ns and ``presetn`` low for 40 ns during a ``WAY_DISABLE`` write. The core took the
@@ -393,3 +395,12 @@ That reading found R39 to R42.
      - low
      - The model keeps the drop as the specification states.
      - ``+test=invalidate``
+   * - R43
+     - As R37, but ``rst_n`` and ``presetn`` fall together just after Ei and rise together 40.7 ns
+       later. The first fix of R39 cleared the drop where both resets were asserted, so the refill held
+       through the reset was accepted at R+3 and written, and a later lookup of X hit the old micro-ops.
+     - high
+     - A fill on offer where both resets are asserted is dropped, so a fill held through a reset of
+       both domains, as at power-up, is accepted but not written.
+     - ``+test=invalidate``: both resets first sampled at Ei and at Ei+1, ``presetn`` falling with
+       ``rst_n`` and up to 2 ns later

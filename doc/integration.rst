@@ -45,7 +45,8 @@ The decoders send fills that meet the payload rules of :ref:`interface-payloads`
 decode mode, with the code-segment tag, of the bytes it was decoded from. After the cycle in which
 an invalidate is accepted, the decoders offer no fill decoded from bytes read before that
 invalidate's write. The cache drops the one fill that may already be on offer in that cycle, also
-across a core reset while that fill stays on offer. After the lookup that switches a thread to
+across a reset while that fill stays on offer. A fill held on offer through a reset of both domains
+is always dropped, since the cache cannot tell that reset from power-up. After the lookup that switches a thread to
 another address space has been accepted, no fill decoded in the old space is offered.
 
 The instruction cache sends one invalidate for every 32-byte window that it writes, and a write

@@ -354,8 +354,8 @@ acceptance E0 of the lookup that starts a sweep.
    * - fill and invalidate
      - One is in progress at a time, and the invalidate is accepted first when both are offered. If
        ``fill_valid`` is high in the cycle in which an invalidate is accepted, the next fill
-       accepted is accepted but not written, also when a core reset comes between while that fill
-       stays on offer. An invalidate accepted after a fill removes that fill's line if it matches.
+       accepted is accepted but not written, also when a reset comes between while that fill stays
+       on offer. A fill on offer through a reset of both domains is accepted but not written. An invalidate accepted after a fill removes that fill's line if it matches.
    * - fill or invalidate and sweep
      - A fill or invalidate accepted before E0 takes effect before the sweep judges the arrays.
        Later ones wait until the sweep ends, and a fill is then written with its own mode.

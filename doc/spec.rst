@@ -513,9 +513,11 @@ The scheduler grants the array slot under these rules.
 * If ``fill_valid`` is high in the cycle in which an invalidate is accepted, the next fill accepted
   is accepted but not written, because it may hold bytes older than the write that caused the
   invalidate. Such a fill reads and writes nothing. The decoders offer no line decoded from older
-  bytes after that cycle. A core reset keeps the drop while ``fill_valid`` stays high, so the fill
-  still on offer after the reset is accepted but not written. In reset, the drop is cleared at an
-  edge at which ``fill_valid`` is low, or at which both resets are asserted, as at power-up.
+  bytes after that cycle. A reset keeps the drop while ``fill_valid`` stays high, so the fill still
+  on offer after the reset is accepted but not written. In reset, the drop is cleared at an edge at
+  which ``fill_valid`` is low, and set at an edge at which both resets are asserted and
+  ``fill_valid`` is high. A fill held on offer through a reset of both domains, as at power-up, is
+  therefore accepted but not written.
 * The sweep's first read waits for the write of any fill in progress.
 * Results are delivered in the order in which the lookups were accepted, one for each lookup.
 
@@ -937,7 +939,7 @@ where ``clk`` samples both resets low (:ref:`spec-way-disable`).
      - valid and NRU bits, pipeline, result queue, fill and invalidate state, sweep, flush, MBIST
        state, counters and snapshot registers. The arrays keep their content, but every line is
        invalid. The way mask keeps its value, and the drop of the next fill survives while
-       ``fill_valid`` stays high and ``presetn`` is high (:ref:`spec-ordering`).
+       ``fill_valid`` stays high (:ref:`spec-ordering`).
      - ``STATUS.core_reset`` at 1. A ``CMD`` or ``WAY_DISABLE`` write ends with ``pslverr`` and
        has no effect, and one in progress when the reset is seen ends with ``pslverr``.
    * - ``presetn``
@@ -1046,12 +1048,10 @@ about 48,000 synthesized cells. The frozen RTL synthesizes to 47,904 cells, 13,7
 The sign-off size setting of 94,000 cells is a ceiling, twice the corrected planned size, because synthesis
 settings alone move the count by half. It is not a target.
 
-Release 1.2 adds the way disable as a functional ECO on the routed layout of the frozen RTL. Its patched
-RTL adds 51 registers (the way mask and its reset synchronizer, the way disable word, the replacement way,
-the turn pointer and the flag that moves it). Set against the base's routed netlist, the patched netlist
-brings 479 cells that the base lacks, the registers included, and leaves 116 base gates without a load. The
-ECO may therefore add at most 958 cells, twice what the patch synthesizes to, with room for the buffers and
-repair that place and route add.
+Release 1.2 adds the way disable and two reset mends to the RTL, which is laid out again inside the
+frozen outline, pins and pin order. The added logic is 51 registers (the way mask and its reset
+synchronizer, the way disable word, the replacement way, the turn pointer and the flag that moves it)
+and their cones.
 
 .. _spec-die:
 
@@ -1104,7 +1104,8 @@ RTL freeze
 
 The RTL is frozen at commit cc25591, after the clock gates that the idle power target called for.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
-The outline below is fixed with it.
+The outline below is fixed with it. Release 1.2 changes the RTL for the way disable and for the reset
+faults R37, R38 and R43 (:ref:`doc-design-review`), and keeps the outline, the pins and the pin order.
 
 .. list-table::
    :header-rows: 1

@@ -212,11 +212,13 @@ package uopc_model_pkg;
       exclusive_dropped = 0;
     endfunction
 
-    // A core reset keeps an armed drop while fill_valid stays high, so the fill still on offer after
-    // the reset is accepted but not written. An edge in reset with fill_valid low clears it, and so do
-    // both resets together (reset_both).
-    function void reset_edge(bit fill_offered);
-      if (!fill_offered) begin
+    // An edge in core reset keeps an armed drop while fill_valid is high, and clears it when fill_valid
+    // is low. Where the register-file reset is asserted in clk as well, a fill on offer arms the drop,
+    // since such a reset cannot be told from power-up.
+    function void reset_edge(bit fill_offered, bit both);
+      if (both && fill_offered) begin
+        drop_next_fill = 1;
+      end else if (!fill_offered) begin
         drop_next_fill = 0;
       end
     endfunction
@@ -267,7 +269,6 @@ package uopc_model_pkg;
     function void reset_both();
       way_mask = '0;
       next_mask = '0;
-      drop_next_fill = 0;
     endfunction
 
     function void resolve(int set_index, int way, bit present);

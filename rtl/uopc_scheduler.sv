@@ -109,13 +109,14 @@ module uopc_scheduler
     end
   end
 
-  // A fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped. A core
-  // reset keeps the drop while that fill stays on offer, because the decoders can hold it through the reset.
-  // Both resets together clear it, as at power-up, where the fill can be on offer throughout.
+  // A fill offered while an invalidate is accepted may hold older bytes, so the next one is dropped. A reset
+  // keeps the drop while a fill stays on offer, because the decoders hold that fill through it. Where both
+  // resets are asserted a fill on offer is dropped as well, which gives the flop a value at power-up, when
+  // a fill can be on offer throughout.
   always_ff @(posedge clk) begin
-    if (invalidate_accept && fill_valid) begin
+    if ((invalidate_accept || (rst && apb_rst)) && fill_valid) begin
       fill_drop <= 1'b1;
-    end else if (fill_accept || (rst && (!fill_valid || apb_rst))) begin
+    end else if (fill_accept || (rst && !fill_valid)) begin
       fill_drop <= 1'b0;
     end
   end

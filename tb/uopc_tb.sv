@@ -139,6 +139,7 @@ module uopc_tb;
   string test_name = "random";
   int seed = 1;
   int failures = 0;
+  int failure_limit = 20;
   real watchdog_ns = 60000.0;
   uopc_model model = new();
 
@@ -541,6 +542,25 @@ module uopc_tb;
     return (!rst_n && core_low_edges() >= 2) || (rst_n && core_high_edges() < 2);
   endfunction
 
+  // The register-file reset as clk sees it, through its own two flops on clk. The edges are counted
+  // where clk samples presetn, because presetn can change in any phase of a clk cycle.
+  bit mask_level = 1'b0;
+  int mask_edges = 0;
+
+  always @(posedge clk) begin
+    if (presetn !== mask_level) begin
+      mask_level <= presetn;
+      mask_edges <= 1;
+    end else begin
+      mask_edges <= mask_edges + 1;
+    end
+  end
+
+  // edges B+2 to S+1 of presetn, at which u_mask_reset is asserted
+  function automatic bit mask_reset_edge();
+    return mask_level ? mask_edges < 2 : mask_edges >= 2;
+  endfunction
+
   // free to take a fill or invalidate at once: no operation in progress, no sweep, command or reset
   function automatic bit cache_free(longint at);
     return rst_n && core_high_edges() >= 3 && !sweep_active && !command_hold && !mbist_watch
@@ -824,7 +844,7 @@ module uopc_tb;
       fail(model.problems.pop_front());
     end
     if (core_reset_edge()) begin
-      model.reset_edge(fill_pending);
+      model.reset_edge(fill_pending, mask_reset_edge());
     end
 
     outstanding = model.expected.size();
@@ -856,7 +876,7 @@ module uopc_tb;
       fail("deliveries stopped with lookups outstanding");
       last_delivery_edge = upcoming;
     end
-    if (failures > 20) begin
+    if (failures > failure_limit) begin
       $display("BENCH FAIL too many failures");
       $finish;
     end
@@ -877,8 +897,8 @@ module uopc_tb;
     end
   end
 
-  // The mask and the fill drop are cleared where clk samples both resets low, which 4 ns of overlap
-  // makes sure of. The bench keeps every overlap at that length or more.
+  // The mask is cleared where clk samples both resets low, which 4 ns of overlap makes sure of. The
+  // bench keeps every overlap at that length or more.
   always @(rst_n or presetn) begin
     if (!rst_n && !presetn) begin
       if (both_low_from < 0) begin
@@ -2581,6 +2601,10 @@ module uopc_tb;
   int abandoned_cases = 0;
   int abandoned_marches = 0;
   int abandoned_masks = 0;
+  int abandoned_mbist = 0;
+  int abandoned_snapshots = 0;
+  int abandoned_way_writes = 0;
+  int abandoned_completed = 0;
 
   function automatic logic [ADDR_BITS-1:0] way_addr(int set_index, int index);
     return window_addr(way_tag + TAG_BITS'(index), set_index, 0);
@@ -3049,7 +3073,7 @@ module uopc_tb;
     end
   endtask
 
-  // both resets together clear the mask, and a fill waiting through them may take any way
+  // both resets together clear the mask, and a fill waiting through them is accepted but not written
   task automatic both_resets(int set_index);
     fork
       core_reset_pulse(core_reset_ns);
@@ -3134,9 +3158,9 @@ module uopc_tb;
 
   // A refill is offered with the invalidate of its window, and a core reset is first sampled at the
   // invalidate's acceptance edge plus lag. The refill waits through the reset and is accepted at R+3
-  // but not written. Withdrawn in the reset and offered again, it is written, and so it is when a
-  // register-file reset overlaps the core reset, since both resets together clear the drop.
-  task automatic drop_reset(int set_index, int lag, bit withdraw, bit both);
+  // but not written, also when a register-file reset falls with the core reset or up to 2 ns after
+  // it. Withdrawn in the reset and offered again, it is written.
+  task automatic drop_reset(int set_index, int lag, bit withdraw, bit both, int apb_delay_ps);
     logic [ADDR_BITS-1:0] addr = window_addr(way_tag + TAG_BITS'(80 + lag), set_index, 4);
     fill_request_t line = make_line(addr, way_mode, 4, 4'b1101);
     fill_request_t refill = make_line(addr, way_mode, 5, 5'b10110);
@@ -3149,7 +3173,7 @@ module uopc_tb;
       what = {what, ", refill withdrawn in the reset"};
     end
     if (both) begin
-      what = {what, ", register-file reset as well"};
+      what = {what, $sformatf(", register-file reset %0.3f ns later", apb_delay_ps / 1000.0)};
     end
     fill_and_settle(line);
     expect_probe(lookup_of(addr, way_mode), 1, {what, ", line before"});
@@ -3161,17 +3185,20 @@ module uopc_tb;
       @(negedge clk);
     end
     fork
-      core_reset_pulse(core_reset_ns);
+      begin
+        core_reset_pulse(core_reset_ns);
+        released = clk_rises;
+      end
       // the decoders take the refill back in the reset
       if (withdraw) begin
         cycles(10);
         fill_pending = 0;
       end
       if (both) begin
+        #(apb_delay_ps / 1000.0);
         apb_reset_pulse(apb_reset_ns);
       end
     join
-    released = clk_rises;
     if (withdraw) begin
       fill_id = send_fill(refill);
     end
@@ -3183,7 +3210,7 @@ module uopc_tb;
       fail($sformatf("%s: refill accepted at edge %0d, not R+3 = %0d", what, fill_accepted_at[fill_id], released + 4));
     end
     cycles(6);
-    expect_probe(lookup_of(addr, way_mode), withdraw || both, {what, ", lookup after the reset"});
+    expect_probe(lookup_of(addr, way_mode), withdraw, {what, ", lookup after the reset"});
     if (both) begin
       wait_core_reset_cleared();
       check_register(REG_WAY_DISABLE, 32'h0, {what, ", WAY_DISABLE after it"});
@@ -3232,13 +3259,17 @@ module uopc_tb;
     int hits = 0;
     bit slverr;
     bit aborted;
-    string name = "WAY_DISABLE";
+    string name = $sformatf("WAY_DISABLE write of %h", value);
     string what;
-    if (addr == REG_CMD) begin
-      name = "CMD";
+    if (addr == REG_CMD && value == CMD_MBIST) begin
+      name = "CMD write of MBIST start";
+    end else if (addr == REG_CMD && value == CMD_SNAPSHOT) begin
+      name = "CMD write of snapshot";
+    end else if (addr == REG_CMD) begin
+      name = $sformatf("CMD write of %h", value);
     end
-    what = $sformatf("register-file reset in pclk cycle %0d of a %s write of %h, clk at %0.3f ns, presetn %0.1f ns", k, name,
-                     value, period_ns, apb_reset_ns);
+    what = $sformatf("register-file reset in pclk cycle %0d of a %s, clk at %0.3f ns, presetn %0.1f ns", k, name,
+                     period_ns, apb_reset_ns);
     read_register(REG_FILLS, snapshot_before);
     fork
       begin
@@ -3304,6 +3335,10 @@ module uopc_tb;
       fail({what, ": write completed, but MBIST did not run"});
     end
     abandoned_cases++;
+    abandoned_mbist += int'(addr == REG_CMD && value == CMD_MBIST);
+    abandoned_snapshots += int'(addr == REG_CMD && value == CMD_SNAPSHOT);
+    abandoned_way_writes += int'(addr == REG_WAY_DISABLE);
+    abandoned_completed += int'(!aborted);
     if (marched) begin
       abandoned_marches++;
     end
@@ -3405,13 +3440,15 @@ module uopc_tb;
     expect_probe(lookup_of(line.addr, way_mode), 0, {what, ", line after both commands"});
   endtask
 
-  // register-file resets in each pclk cycle of CMD and WAY_DISABLE writes
-  function automatic void plan_abandoned(int period_ps, int count);
+  // register-file resets in each pclk cycle of CMD and WAY_DISABLE writes, or of CMD writes alone
+  function automatic void plan_abandoned(int period_ps, int count, bit commands_only = 0);
     logic [31:0] values [3] = '{CMD_MBIST, CMD_SNAPSHOT, 32'h0};
     add(STEP_CLOCK, 0, period_ps);
-    add_mask(32'h00F, "ways 0 to 3 out before abandoned writes");
+    if (!commands_only) begin
+      add_mask(32'h00F, "ways 0 to 3 out before abandoned writes");
+    end
     for (int k = 0; k < count; k++) begin
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < (commands_only ? 2 : 3); kind++) begin
         add_fill(50, 0, 2);
         add(STEP_ABANDON, 50, k, kind, -1, -1, values[kind]);
       end
@@ -3422,15 +3459,27 @@ module uopc_tb;
     add(STEP_CLOCK, 0, 901);
   endfunction
 
-  // fills dropped through a core reset
+  // fills dropped through a core reset, alone and with a register-file reset up to 2 ns later
   function automatic void plan_drops();
     add(STEP_DROP, 36, 0, 0);
     add(STEP_DROP, 37, 1, 0);
     add(STEP_DROP, 38, 0, 1);
-    add(STEP_DROP, 39, 0, 0, 1);
-    add(STEP_DROP, 40, 1, 0, 1);
+    add(STEP_DROP, 39, 0, 0, 1, 0);
+    add(STEP_DROP, 40, 1, 0, 1, 0);
+    add(STEP_DROP, 41, 0, 0, 1, 900);
+    add(STEP_DROP, 42, 1, 0, 1, 1300);
+    add(STEP_DROP, 43, 0, 0, 1, 2000);
+    add(STEP_DROP, 44, 1, 0, 1, 2000);
+    add(STEP_DROP, 45, 0, 1, 1, 0);
     add(STEP_FLUSH);
     add(STEP_COUNTERS, 0, 0, 0, -1, -1, '0, "fills dropped through a core reset");
+  endfunction
+
+  // both resets together, with a fill held on offer through them
+  function automatic void plan_both();
+    add(STEP_BOTH, 27);
+    add_expect(27, 0, 1, 0, "line of a fill held on offer through both resets");
+    add_ways(28, "every way back after both resets");
   endfunction
 
   function automatic void plan_resets();
@@ -3451,10 +3500,7 @@ module uopc_tb;
     add_expect(26, 20, 1, 1, "line filled in the first cycle after a register-file reset");
     add_expect(26, 0, 21, -1, "set after a register-file reset", -2);
 
-    // both together clear the mask
-    add(STEP_BOTH, 27);
-    add_expect(27, 0, 1, 1, "line filled just after both resets");
-    add_ways(28, "every way back after both resets");
+    plan_both();
 
     // each reset alone in each pclk cycle of a write
     for (int k = 0; k < 12; k++) begin
@@ -3663,7 +3709,7 @@ module uopc_tb;
         STEP_RANDOM: random_round();
         STEP_TRAFFIC: random_phase_traffic(item.count);
         STEP_REPAIR: repair();
-        STEP_DROP: drop_reset(item.set_index, item.first, item.count, item.wanted == 1);
+        STEP_DROP: drop_reset(item.set_index, item.first, item.count, item.wanted == 1, item.total < 0 ? 0 : item.total);
         STEP_CLOCK: set_clock(item.first / 1000.0);
         STEP_WAITING: waiting_flush(item.set_index, item.first);
         STEP_ABANDON: begin
@@ -3674,11 +3720,20 @@ module uopc_tb;
           if (item.first >= 0) begin
             abandoned_write(item.count == 2 ? REG_WAY_DISABLE : REG_CMD, value, item.first, item.set_index);
           end else begin
-            $display("abandoned writes with clk at %0.3f ns: %0d cases, MBIST ran in %0d, WAY_DISABLE took the written value in %0d",
-                     period_ns, abandoned_cases, abandoned_marches, abandoned_masks);
+            $display("abandoned writes with clk at %0.3f ns: %0d cases (MBIST start %0d, snapshot %0d, WAY_DISABLE %0d), %0d completed before the reset",
+                     period_ns, abandoned_cases, abandoned_mbist, abandoned_snapshots, abandoned_way_writes, abandoned_completed);
+            $display("abandoned writes with clk at %0.3f ns: MBIST ran in %0d, WAY_DISABLE took the written value in %0d",
+                     period_ns, abandoned_marches, abandoned_masks);
+            if (abandoned_mbist == 0 || abandoned_snapshots == 0) begin
+              fail($sformatf("no register-file reset met a CMD write of MBIST start and of snapshot with clk at %0.3f ns", period_ns));
+            end
             abandoned_cases = 0;
             abandoned_marches = 0;
             abandoned_masks = 0;
+            abandoned_mbist = 0;
+            abandoned_snapshots = 0;
+            abandoned_way_writes = 0;
+            abandoned_completed = 0;
           end
         end
         default: fail("bench: unknown step");
@@ -3696,6 +3751,9 @@ module uopc_tb;
     end
   endtask
 
+  // +part=NAME runs one part of a plan after the start-up alone
+  string part_name = "";
+
   task automatic way_disable_cases();
     way_tag = TAG_BITS'({$urandom, $urandom});
     way_mode = {7'($urandom_range(127)), 5'b00001};
@@ -3704,7 +3762,22 @@ module uopc_tb;
     stall_per_mille = 0;
     traffic_on = 0;
     plan.delete();
-    case (test_name)
+    case (part_name)
+      "drops": plan_drops();
+      "both": plan_both();
+      "abandoned": begin
+        plan_abandoned(901, 12);
+        plan_abandoned(23000, 29);
+        add_mask(32'h0, "every way back after the abandoned writes");
+      end
+      "commands": begin
+        plan_abandoned(901, 12, 1);
+        plan_abandoned(23000, 29, 1);
+      end
+      "": ;
+      default: fail($sformatf("unknown part %s", part_name));
+    endcase
+    case (part_name == "" ? test_name : "")
       "control": plan_control();
       "stalls": plan_races(0, 8);
       "invalidate": begin
@@ -3742,7 +3815,10 @@ module uopc_tb;
       "resets": watchdog_ns = 1000000.0;
       default: watchdog_ns = 400000.0;
     endcase
-    case (test_name)
+    void'($value$plusargs("part=%s", part_name));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
+    case (part_name == "" ? test_name : "part")
+      "part": start_up();
       "workload": test_workload();
       "idle": test_idle();
       "random": test_random();
