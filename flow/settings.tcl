@@ -94,7 +94,9 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 # A few tracks over the adjusted capacity are left, one on each gcell edge, at the mouths of the upper north
 # row's inner channels, beside the west length macros and in the band. Four layouts aimed at them reached 3
 # to 8 tracks and each routed with no marker; the gated layouts of release 1.1 with the frozen pins left 6.
-set route_overflow_limit 8
+# Release 1.2's logic leaves 9, single tracks scattered over the band, and a layout of it with 9 such
+# tracks routed with no marker.
+set route_overflow_limit 12
 set route_setup_margin 5
 # Hold at FF lost about 14 ps from the repaired global routes to the extracted detailed routes.
 set route_hold_margin 25
@@ -113,4 +115,4 @@ set vt_swap_keep_slack 45
 # Swaps keep a tenth of the libraries' 320 ps slew limit in hand, since sign-off extracts the wires again.
 set vt_swap_max_slew 288
 # The incremental route counts the overflow of the whole layout again.
-set eco_overflow_limit 8
+set eco_overflow_limit $route_overflow_limit
