@@ -85,6 +85,13 @@ module four_state_tb;
   int failures = 0;
   bit fill_offered = 1'b0;
 
+  // The fill is dropped when it is on offer at a clk edge at which both synchronized resets are asserted.
+  // Each synchronizer is two flops on clk, so the edges are found from the raw resets as it finds them.
+  logic [1:0] core_sync = 2'bxx;
+  logic [1:0] mask_sync = 2'bxx;
+  bit fill_waiting = 1'b0;
+  bit fill_dropped = 1'b0;
+
   int core_known_from [CORE_OUTPUTS];
   int core_unknown [CORE_OUTPUTS];
   int core_first_unknown [CORE_OUTPUTS];
@@ -115,6 +122,11 @@ module four_state_tb;
   endfunction
 
   task automatic sample_core();
+    if (fill_waiting && fill_valid === 1'b1 && core_sync[1] === 1'b0 && mask_sync[1] === 1'b0) begin
+      fill_dropped = 1'b1;
+    end
+    core_sync = {core_sync[0], rst_n};
+    mask_sync = {mask_sync[0], presetn};
     core_seen = {dlv_valid, inv_ready, fill_ready, lkp_ready};
     dlv_hit_seen = dlv_hit;
     dlv_count_seen = dlv_count;
@@ -239,8 +251,7 @@ module four_state_tb;
     end
   endtask
 
-  task automatic lookup(bit hit_wanted, output bit delivered);
-    string what = hit_wanted ? "lookup after the fill" : "lookup after the invalidate";
+  task automatic lookup(bit hit_wanted, string what, output bit delivered);
     bit accepted;
     delivered = 1'b0;
     lkp_valid = 1'b1;
@@ -273,6 +284,7 @@ module four_state_tb;
   endtask
 
   task automatic offer_fill();
+    fill_waiting = 1'b1;
     fill_valid = 1'b1;
     fill_addr = LINE_ADDR;
     fill_mode = LINE_MODE;
@@ -290,13 +302,33 @@ module four_state_tb;
     wait_accepted(1, "fill", done);
     @(negedge clk);
     fill_valid = 1'b0;
+    fill_waiting = 1'b0;
     if (!done) begin
       return;
     end
-    $display("fill accepted at %s", core_edge(clk_edges));
+    $display("fill accepted at %s%s", core_edge(clk_edges),
+             fill_dropped ? ", on offer where both resets were asserted, so not written" : "");
     repeat (8) @(negedge clk);
 
-    lookup(1'b1, done);
+    // a dropped fill leaves the line missing, and the same fill offered again is written
+    if (fill_dropped) begin
+      lookup(1'b0, "lookup after the dropped fill", done);
+      if (!done) begin
+        return;
+      end
+      offer_fill();
+      wait_accepted(1, "fill offered again", done);
+      @(negedge clk);
+      fill_valid = 1'b0;
+      fill_waiting = 1'b0;
+      if (!done) begin
+        return;
+      end
+      $display("fill offered again accepted at %s", core_edge(clk_edges));
+      repeat (8) @(negedge clk);
+    end
+
+    lookup(1'b1, "lookup after the fill", done);
     if (!done) begin
       return;
     end
@@ -312,7 +344,7 @@ module four_state_tb;
     $display("invalidate accepted at %s", core_edge(clk_edges));
     repeat (4) @(negedge clk);
 
-    lookup(1'b0, done);
+    lookup(1'b0, "lookup after the invalidate", done);
   endtask
 
   // register traffic
@@ -388,7 +420,7 @@ module four_state_tb;
 
     // The decoders can hold a fill on offer through both resets from power-up, so +fill_offered
     // offers one from time 0. Every control output must still be known after reset, and the fill
-    // must be written.
+    // is accepted but not written.
     fill_offered = $test$plusargs("fill_offered");
     if (fill_offered) begin
       offer_fill();
