@@ -122,12 +122,13 @@ foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -
 }
 set lengths [stitch_chains [cut_chains $ordered $scan_chains]]
 
-# buffers that drove only the old links
+# Buffers and inverter pairs that drove only the old links. The lockup latches' outputs went with the latches,
+# so a repair inverter pair behind one is left with a floating input and goes as well.
 set removed 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set dangling {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
     set out [$inst getFirstOutput]
     if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
     set net [$out getNet]
@@ -143,7 +144,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     incr removed
   }
 }
-puts "scan chains stitched along [dict size $leaves] clock leaves: lengths $lengths, $removed buffers removed"
+puts "scan chains stitched along [dict size $leaves] clock leaves: lengths $lengths, $removed buffers and inverters removed"
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again on the tree.
 set ::clock_tree_built 1
