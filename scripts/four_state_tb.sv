@@ -294,20 +294,27 @@ module four_state_tb;
     fill_prefix = 4'h5;
   endtask
 
+  // a fill held until it is accepted
+  task automatic fill(string what, output bit accepted);
+    wait_accepted(1, what, accepted);
+    @(negedge clk);
+    fill_valid = 1'b0;
+    fill_waiting = 1'b0;
+    if (accepted) begin
+      $display("%s accepted at %s%s", what, core_edge(clk_edges),
+               fill_dropped ? ", on offer where both resets were asserted, so not written" : "");
+    end
+  endtask
+
   task automatic core_traffic();
     bit done;
 
     // fill offered from the first cycle after the release, or held on offer through the resets
     offer_fill();
-    wait_accepted(1, "fill", done);
-    @(negedge clk);
-    fill_valid = 1'b0;
-    fill_waiting = 1'b0;
+    fill("fill", done);
     if (!done) begin
       return;
     end
-    $display("fill accepted at %s%s", core_edge(clk_edges),
-             fill_dropped ? ", on offer where both resets were asserted, so not written" : "");
     repeat (8) @(negedge clk);
 
     // a dropped fill leaves the line missing, and the same fill offered again is written
@@ -316,15 +323,12 @@ module four_state_tb;
       if (!done) begin
         return;
       end
+      fill_dropped = 1'b0;
       offer_fill();
-      wait_accepted(1, "fill offered again", done);
-      @(negedge clk);
-      fill_valid = 1'b0;
-      fill_waiting = 1'b0;
+      fill("fill offered again", done);
       if (!done) begin
         return;
       end
-      $display("fill offered again accepted at %s", core_edge(clk_edges));
       repeat (8) @(negedge clk);
     end
 
