@@ -352,3 +352,27 @@ flow's own reports unless the row names a sign-off run. Overflow is in global-ro
      - 34, 4
      - 0
      - 51,841
+   * - :doc:`22_release12_layout`, release 1.2's RTL, first layout
+     - global route, stopped at the overflow guard of 8
+     - +17.7
+     - 0
+     - +12.8
+     - 9
+     -
+     -
+   * - :doc:`22_release12_layout`, the same with the guard at 12
+     - ECO stage; sign-off stopped after structure failed
+     - +28.6
+     - 0
+     - +4.3
+     - 9
+     - 0
+     - 51,732
+   * - :doc:`22_release12_layout`, ``rec14``, inverter pairs on old scan links removed, commit 471b7f4
+     - sign-off, SIGNOFF PASS, 29 checks passed
+     - +30.6
+     - 0
+     - +5.9
+     - 8
+     - 0
+     - 51,870
