@@ -35,19 +35,19 @@ describes the layout as built, and its figures stand only in the table below, ea
        on M4 over y = 50.1 to 130.7 um
      - layout
    * - clock trees
-     - 1,013 tree buffers, 60 macro clock buffers and 191 clock gates, 60 of them on the macro clock
-       pins; macro clock pins within 18.8 ps of the mean register arrival at SS, largest macro clock
-       slew 29.0 ps
+     - 1,082 tree buffers, 60 macro clock buffers and 191 clock gates, 60 of them on the macro clock
+       pins; macro clock pins within 18.4 ps of the mean register arrival at SS, largest macro clock
+       slew 28.3 ps
      - flow report
    * - global route of the flow
-     - 3 tracks over the adjusted capacity on 3 gcells
+     - 8 tracks over the adjusted capacity on 8 gcells
      - flow report
    * - static IR drop
      - 2.49% (17.5 mV) on the worse rail, against 3%
-     - sign-off run ``rec12``
+     - sign-off run ``rec14``
 
-The layout is that of release 1.1 at commit 93b8307, on which the whole sign-off run ``rec12``
-recorded its figures, and which the release run ``rel11`` of commit cd7819c built again byte for byte. Its die and pins equal release 1.0's and 1.0.1's.
+The layout is that of release 1.2 at commit 471b7f4, on which the whole sign-off run ``rec14``
+recorded its figures. Its die and pins equal those of every earlier release.
 
 Outline and macros
 ------------------
@@ -87,7 +87,7 @@ each macro clock pin stop an idle cache's clock. A macro clock gate stands in th
 macro's pin channel, beyond the sparse strip at the channel's mouth, or beside the pins of a tag or
 length macro, and the branch below it runs up the channel to a buffer at the top, beside the pin. The tree is limited by the clock slew
 limit and the macros' hold time.
-Signals route on M2 to M7. The flow's global route leaves three tracks over capacity, which detailed
+Signals route on M2 to M7. The flow's global route leaves a few tracks over capacity, which detailed
 routing clears; the routed and congestion pictures are in the release run record.
 
 .. figure:: uopc_layout.png

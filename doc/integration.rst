@@ -145,8 +145,7 @@ Hand-off
 --------
 
 ``make views`` writes the views of the final layout into ``views/`` in the build folder
-(``build/uopc/views`` by default), and first builds the layout and its ECO where they are out of
-date. The GDS comes from ``make finish``. The register map and MBIST are described in
+(``build/uopc/views`` by default), and first builds the layout where it is out of date. The GDS comes from ``make finish``. The register map and MBIST are described in
 :ref:`doc-registers`, and the floorplan in :ref:`doc-floorplan`.
 
 .. list-table::

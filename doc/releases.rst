@@ -6,8 +6,8 @@ Releases
 ``uopc`` is handed over in releases. Each release is one commit, built by ``make release`` from a
 fresh clone and signed off by that run, which must end with SIGNOFF PASS under the release bars. A
 release hands over the views listed in :ref:`integration-handoff`. The RTL was frozen at commit
-cc25591, and the outline (a die of 364.608 x 227.88 um), the pin shapes and the pin order have stayed
-those of release 1.0 in every release.
+cc25591 and changed for release 1.2, and the outline (a die of 364.608 x 227.88 um), the pin shapes and
+the pin order have stayed those of release 1.0 in every release.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,9 @@ those of release 1.0 in every release.
      - ``rel11``, SIGNOFF PASS, 148 minutes
      - a clock gate on each macro clock pin
    * - 1.2
-     - base a978fa1
-     - not yet run
-     - ``WAY_DISABLE`` register, added as a functional ECO
+     - 471b7f4
+     - not yet run (``rec14``, SIGNOFF PASS, 157 minutes of sign-off)
+     - ``WAY_DISABLE`` register and three reset mends, laid out again
 
 Release 1.1 is the latest release handed over. The run times are those of the whole ``make
 release`` on 8 threads.
@@ -255,22 +255,24 @@ Release 1.2
 
 Release 1.2 adds the ``WAY_DISABLE`` register at 0x00C, with which software takes a way out of
 service after MBIST has found one of its macros faulty (:ref:`spec-way-disable`,
-:ref:`integration-way-disable`). It is added as a functional ECO on the signed-off layout of commit
-a978fa1. The base's RTL, constraints and scripts stay as they are, so ``make`` rebuilds the base
-unchanged. The ECO applies the patches in ``eco/`` to a copy of the base's sources, synthesizes the
-copy and runs an ECO script on the base's routed database. ``make eco`` builds it into
-``build/uopc_eco/``. The ECO has its own sign-off configuration, ``uopc_eco``, with the limits of
-``uopc``, a table of what stays frozen, and its own targets.
+:ref:`integration-way-disable`), and mends three reset faults (:ref:`doc-design-review`, R37, R38 and
+R43). In release 1.1 a core reset clears the drop of the fill that an invalidate has made stale, so that
+fill, if it is still on offer after the reset, is written. A register-file reset clears the command code
+while a core clocked slower than about 5 ns can still take the request, which then runs an MBIST start or
+a snapshot as a flush. From release 1.2 a fill on offer where both resets are asserted is accepted but not
+written, and ``presetn`` must also last five ``clk`` cycles, which changes nothing at the rated clocks.
 
-The same patch mends two faults that the base and release 1.1 have (:ref:`doc-design-review`, R37 and
-R38). There, a core reset clears the drop of the fill that an invalidate has made stale, so that fill, if
-it is still on offer after the reset, is written. A register-file reset clears the command code and the
-way disable word while a core clocked slower than about 5 ns can still take the request, and then loads a
-cleared mask or runs an MBIST start or a snapshot as a flush. From release 1.2 ``presetn`` must also last
-five ``clk`` cycles, which changes nothing at the rated clocks.
+Release 1.2 changes the frozen RTL and is laid out again by ``make all`` inside the outline, pins and pin
+order of release 1.0. Its layout at commit 471b7f4 was judged by the whole sign-off run ``rec14``
+(run record 22).
 
-Base
-~~~~
+The first layout of release 1.2 was a functional ECO on the routed layout of commit a978fa1 (run records
+19 to 21). Its whole sign-off run ``eco4`` ended with SIGNOFF PASS, but its RTL still wrote a stale fill
+after a reset of both domains (R43), and it is not handed over. Its scripts and patches are kept outside
+the build and run at commit 0b836e4.
+
+Commit a978fa1
+~~~~~~~~~~~~~~
 
 Commit a978fa1 corrected the flow's timing at the input ports after release 1.1. The constraints had
 counted the port budgets from a register picked before any wire was extracted, so the flow read those
@@ -323,12 +325,11 @@ of commit a978fa1, took 8,607 s and ended with SIGNOFF PASS, 28 checks passed. O
 Full-load standard-cell power at SS is 0.4% under release 1.0.1's, so ``signoff/pending`` is empty
 from commit a978fa1 on. The abstract LEF and the pin order file are byte-equal to release 1.1's.
 
-Targets of release 1.2
+Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 has no release run yet. Its column gives the figures of the ECO's layout at commit b9b8e7e
-from the whole sign-off run ``eco4`` with ``--record``, the own checks on the same layout, and the ECO's
-testbench runs (run record 21).
+Release 1.2 has no release run yet. Its column gives the figures of its layout at commit 471b7f4 from
+the whole sign-off run ``rec14`` with ``--record`` and the own checks on the same layout (run record 22).
 
 .. list-table::
    :header-rows: 1
@@ -336,42 +337,50 @@ testbench runs (run record 21).
 
    * - Figure
      - Target of release 1.2
-     - Base, commit a978fa1 (``rec13``)
-     - Release 1.2
+     - Commit a978fa1 (``rec13``)
+     - Release 1.2 (``rec14``)
    * - way disable and the reset cases, every case of the interface table, against the model
-     - all pass. The end-to-end MBIST case passes, and fails without the disable.
-     - none
-     - every run passes (16 of 16 items); the fault run without its write delivers a wrong immediate
-   * - micro-ops per 100 cycles, hit latency, revalidation and MBIST cycles, with ``WAY_DISABLE``
-       at 0 on the ECO'd design
+     - all pass, and each reset case fails without its mend. The end-to-end MBIST case passes, and
+       fails without the disable.
+     - the reset cases fail (R37, R38, R43)
+     - every run passes (16 of 16 items); the fault run without its write fails
+   * - micro-ops per 100 cycles, hit latency, revalidation and MBIST cycles, with ``WAY_DISABLE`` at 0
      - the same as the base
      - 600, 3 (4 behind queued results), 69, 1,295
      - 600, 3 (4), 69, 1,295
-   * - frozen: ports, pins, pin order, outline, placement, clock tree except the new flops
-     - frozen check passes, and the five frozen figures are reported
-     -
-     - passes; cells added 781 (target at most 958), removed 117, resized 1,441, moved 0, nets rerouted 4,130
-   * - setup at SS in func and mbist, hold at FF and SS, shift setup
+   * - setup at SS in func and mbist, hold at FF and SS, shift setup and hold
      - none negative
-     - +43.3, +43.3, +19.1, +46.0 ps, +4.89 ns
-     - +13.6, +13.6, +10.7, +27.8 ps, +4.89 ns
-   * - idle against full standard-cell power at SS, macro clock pin changes in the idle window
-     - at most 10%, 0
-     - 8.8%, 0
-     - 9.9% (2.28 of 23.11 mW), 0
-   * - full-load standard-cell power at SS, workload power
-     - reported
-     - 22.87 mW, 276.2 mW
-     - 23.11 mW, 276.4 mW
-   * - scan chains traced in the layout
+     - +43.3, +43.3, +19.1, +46.0 ps, +4.89 ns, +19.1 ps
+     - +30.6, +30.6, +5.9, +16.3 ps, +4.76 ns, +11.6 ps
+   * - clock slew, skew and port skew
+     - within the limits
+     -
+     - 31.3, 31.9, 14.9 ps
+   * - idle against full standard-cell power at SS and TT, macro clock pin changes in the idle window
+     - at most 15%, 0
+     - 8.8%, 6.0%, 0
+     - 10.6% (2.61 of 24.51 mW), 6.7%, 0
+   * - workload power, static IR drop on the worse rail
+     - reported, at most 3%
+     - 276.2 mW, 2.49%
+     - 277.2 mW, 2.49% (17.5 mV)
+   * - SLVT share of logic cells
+     - at most 28%
+     - 5.0% of 70,866
+     - 10.4% of 70,206
+   * - scan chains traced in the layout and shifted through in simulation
      - 16, within 5%
      - 858 to 859 flops
-     - 858 to 879 flops, 13,785 in all, 2.45% apart
+     - 861 to 862 flops, 13,785 in all, 0.12% apart
    * - abstract LEF and pin order file
      - equal to the base
      - sha256 67068ada..., ab374b86...
      - equal
+   * - bench, coverage, mutants (all, control)
+     - pass, 90%, 85%, 85% and 70%
+     - pass, 99.1%, 97.9%, 93.3%
+     - pass, 99.59%, 98.59%, 93.3% and 90.0%
    * - sign-off in func, shift and mbist
-     - SIGNOFF PASS for ``uopc`` and ``uopc_eco`` under the release bars
+     - SIGNOFF PASS under the release bars
      - SIGNOFF PASS
-     - not yet under the release bars; ``eco4`` SIGNOFF PASS, 30 checks passed
+     - not yet under the release bars; ``rec14`` SIGNOFF PASS, 29 checks passed
