@@ -215,9 +215,8 @@ no part in it and got the requirements and the changed specification, before and
 The cases worked through were a fill to a way that leaves service, accepted or waiting, the mask load in the
 cycle of a hit, a way put back with its old line, the NRU bits with every way in service marked, all 12
 ways out, a stuck tag bit in a way out of service, each reset alone during the write's handshake, MBIST,
-flush, sweeps and back-to-back writes. The fixes are in the specification. The tests named are runs of the
-ECO's testbench, which the patches in ``eco/`` make from the base's. Sign-off allows 12 runs, which the
-base's runs fill, so each run adds the way-disable cases of its kind after its own.
+flush, sweeps and back-to-back writes. The fixes are in the specification. Sign-off allows 12 testbench
+runs, which the older runs fill, so each run adds the way-disable cases of its kind after its own.
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +254,14 @@ base's runs fill, so each run adds the way-disable cases of its kind after its o
      - The base testbench's control run treats 0x00C as unmapped and writes all ones there, which takes
        every way out of service in release 1.2.
      - medium
-     - The ECO's testbench patch moves that case to another unmapped word. The base's testbench is
-       unchanged for the base.
+     - The testbench moves that case to another unmapped word.
      - ``+test=control``, which tests 0x00C as the register and 0x03C as unmapped
    * - R24
      - The crossings table said that the word is held stable during a core reset, although a write could
        land in the first 22 ns of one.
      - low
      - The mask no longer loads during a core reset. It loads only on the synchronized request.
-     - sign-off's crossing check on the ECO's layout
+     - sign-off's crossing check
    * - R25
      - The fourth way choice was said to follow only a change of ``WAY_DISABLE``.
      - low
@@ -274,7 +272,7 @@ base's runs fill, so each run adds the way-disable cases of its kind after its o
      - The count of flops that stay clocked (157) left out the new ones.
      - low
      - 183 from release 1.2, in the specification and the integration notes.
-     - the idle-power check on the ECO's layout
+     - the idle-power check
    * - R27
      - With ``clk`` stopped, ``presetn`` cleared the register but not the mask.
      - low
